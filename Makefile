@@ -21,7 +21,7 @@ orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 results = build/flow/$(1)/results/asap7/$(1)/base
 
-FLOW_INPUTS = flow/scan_swap.tcl flow/partition_pdn.tcl flow/design_files.py
+FLOW_INPUTS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/partition_pdn.tcl flow/design_files.py
 
 stale = if [ -f $(call results,$(1))/2_1_floorplan.odb ] && \
 	[ -n "$$(find $(FLOW_INPUTS) constraints/$(1).sdc flow/$(1) -newer $(call results,$(1))/2_1_floorplan.odb)" ]; then \
@@ -57,24 +57,54 @@ outer-place: floorplan-outer
 top-place: floorplan-top
 	$(call orfs,fec_top) 3_3_place_gp
 
+# CLOCK TREE, ROUTING, FILL AND GDS
+# A change to the tree scripts clears the tree and every later stage.
+.PHONY: slice-final outer-final top-final
+slice-final: slice-place
+	$(call stale_tree,fec_slice)
+	$(call orfs,fec_slice) finish
+outer-final: outer-place
+	$(call stale_tree,fec_outer)
+	$(call orfs,fec_outer) finish
+top-final: top-place
+	$(call stale_tree,fec_top)
+	$(call orfs,fec_top) finish
+
+TREE_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl
+
+stale_tree = if [ -f $(call results,$(1))/4_1_cts.odb ] && \
+	[ -n "$$(find $(TREE_INPUTS) -newer $(call results,$(1))/4_1_cts.odb)" ]; then \
+	$(call orfs,$(1)) clean_cts clean_route clean_finish; fi
+
 # PARTITION VIEWS
 # The top reads each partition as a LEF abstract and one Liberty view per
-# corner, written from the placed database. Each corner gets its own session,
+# corner, written from the routed database. Each corner gets its own session,
 # since a session with both gives the fast view the slow clock-to-output.
+# VIEW_STAGE = 3_3_place_gp writes early views from placement instead, for a
+# top synthesis ahead of the partitions' routing.
+VIEW_STAGE ?= 6_final
+
 .PHONY: slice-views outer-views
+ifeq ($(VIEW_STAGE),6_final)
+slice-views: slice-final
+outer-views: outer-final
+else
 slice-views: slice-place
-	$(MAKE) --no-print-directory $(call results,fec_slice)/fec_slice.lef
 outer-views: outer-place
+endif
+slice-views:
+	$(MAKE) --no-print-directory $(call results,fec_slice)/fec_slice.lef
+outer-views:
 	$(MAKE) --no-print-directory $(call results,fec_outer)/fec_outer.lef
 
-$(call results,fec_slice)/fec_slice.lef: $(call results,fec_slice)/3_3_place_gp.odb flow/write_views.tcl
+$(call results,fec_slice)/fec_slice.lef: $(call results,fec_slice)/$(VIEW_STAGE).odb flow/write_views.tcl
 	$(call views,fec_slice)
-$(call results,fec_outer)/fec_outer.lef: $(call results,fec_outer)/3_3_place_gp.odb flow/write_views.tcl
+$(call results,fec_outer)/fec_outer.lef: $(call results,fec_outer)/$(VIEW_STAGE).odb flow/write_views.tcl
 	$(call views,fec_outer)
 
 views = for corner in slow typical fast; do \
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
-	VIEW_CORNER=$$corner FEC_VIEW=1 RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	VIEW_CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) FEC_VIEW=1 RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done; touch $(call results,$(1))/$(1).lef
 
 # PLACED REPORTS
@@ -131,5 +161,70 @@ ci-parts: bench check-placed early-slice early-outer
 
 ci: model-test
 	$(MAKE) --no-print-directory -j 3 NUM_CORES=4 ci-parts
-	$(MAKE) --no-print-directory NUM_CORES=8 early-top
+	$(MAKE) --no-print-directory NUM_CORES=8 VIEW_STAGE=3_3_place_gp early-top
 	LEVELS="fec_slice fec_outer" $(MAKE) --no-print-directory check-floorplan
+
+# OWN SIGN-OFF CHECKS
+# Flat timing of the whole hierarchy in sta, clock arrival across the levels
+# and the floorplan targets that signoff leaves out. Reports go to
+# build/checks/.
+# CHECK_STAGE = 3_3_place_gp (with FLAT_SPEF = none) runs them on an earlier
+# stage during development, from netlists written out of its databases.
+CHECK_STAGE ?= 6_final
+FLAT_SPEF ?= required
+FLAT_TIMEOUT ?= 3600
+
+.PHONY: own-checks flat-timing check-skew check-targets flat-netlists
+own-checks: flat-timing check-skew check-targets
+
+flat-netlists:
+ifneq ($(CHECK_STAGE),6_final)
+	mkdir -p build/checks/netlists
+	for level in fec_slice fec_outer fec_top; do \
+	odb=$(call results,$$level)/$(CHECK_STAGE).odb; \
+	[ -f $$odb ] || { echo "flat-netlists: no database $$odb"; exit 1; }; \
+	[ build/checks/netlists/$$level.$(CHECK_STAGE).v -nt $$odb ] && continue; \
+	echo "read_db $$odb" > build/checks/netlists/$$level.tcl; \
+	echo "write_verilog build/checks/netlists/$$level.$(CHECK_STAGE).v" >> build/checks/netlists/$$level.tcl; \
+	openroad -no_splash -exit -threads 1 build/checks/netlists/$$level.tcl > build/checks/netlists/$$level.log 2>&1 || \
+	{ echo "flat-netlists: no netlist from $$odb"; exit 1; }; \
+	done
+endif
+
+flat-timing: flat-netlists
+	$(call flat_sessions,func shift,timing)
+
+check-skew: flat-netlists
+	$(call flat_sessions,func,skew)
+
+# Each corner takes its Liberty list from the slice's ORFS configuration.
+flat_sessions = mkdir -p build/checks/flat; status=0; \
+	for corner in slow fast; do \
+	upper=$$(echo $$corner | tr a-z A-Z); \
+	libs=$$($(call orfs,fec_slice) print-$${upper}_LIB_FILES | sed -n "s/^$${upper}_LIB_FILES: //p"); \
+	if [ -z "$$libs" ]; then echo "$(2): no Liberty list for the $$corner corner"; exit 1; fi; \
+	for mode in $(1); do \
+	log=build/checks/flat/$(2).$$mode.$$corner.log; \
+	FLAT_LIBS="$$libs" FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_STAGE=$(CHECK_STAGE) \
+	FLAT_SPEF=$(FLAT_SPEF) FLAT_CHECKS=$(2) \
+	timeout $(FLAT_TIMEOUT) sta -no_splash -threads 4 -exit flow/flat_timing.tcl > $$log 2>&1; \
+	code=$$?; \
+	if [ $$code -eq 124 ]; then echo "$(2) $$mode $$corner: timed out after $(FLAT_TIMEOUT) s"; status=1; \
+	elif [ $$code -ne 0 ]; then echo "$(2) $$mode $$corner: FAIL (exit $$code), see $$log"; grep -h "^Error\|^FAIL" $$log; status=1; \
+	else echo "$(2) $$mode $$corner: PASS"; fi; \
+	done; done; exit $$status
+
+check-targets:
+	STAGE=$(CHECK_STAGE) timeout 600 openroad -no_splash -exit -threads 1 flow/check_floorplan.tcl; \
+	code=$$?; if [ $$code -eq 124 ]; then echo "check-targets: timed out"; fi; exit $$code
+
+# SCAN SHIFT SIMULATION
+# Shifts a pattern through every chain of every level, with one capture cycle
+# in between, on the netlists of SCAN_STAGE (6_final, or 3_3_place_gp and the
+# like, which are written from the database). The top runs with the
+# partitions' own netlists, so its chains are checked through them.
+SCAN_STAGE ?= 6_final
+
+.PHONY: scan-sim
+scan-sim:
+	python3 tests/scan/scan_sim.py --stage $(SCAN_STAGE) --threads 4

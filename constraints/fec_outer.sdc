@@ -25,9 +25,11 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # MODE
-if {$mode eq "func"} {
-    # Scan shift is off in functional operation, so the SE pins of the scan
-    # flops and clock gates are held low and only capture paths are timed.
+# Scan shift is off in functional operation, so the SE pins of the scan
+# flops and clock gates are held low and only capture paths are timed. The
+# flow leaves scan_en free (FEC_FLOW_SCAN), so that hold repair also sees the
+# shift paths.
+if {$mode eq "func" && ![info exists ::env(FEC_FLOW_SCAN)]} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -52,3 +54,10 @@ set_input_delay {*}$outside -max $budget $data_inputs
 set_input_delay {*}$outside -min 0.0 $data_inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# SCAN ENABLE IN THE FLOW
+# scan_en only moves in shift, at the 10 ns test clock, so the flow gives it no
+# input budget at the line period.
+if {$mode eq "func" && [info exists ::env(FEC_FLOW_SCAN)]} {
+    set_input_delay {*}$outside -max 0.0 [get_ports scan_en]
+}

@@ -29,9 +29,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # MODE
-if {$mode eq "func"} {
-    # Scan shift is off in functional operation, so the SE pins of the scan
-    # flops and clock gates are held low and only capture paths are timed.
+# Scan shift is off in functional operation, so the SE pins of the scan
+# flops and clock gates are held low and only capture paths are timed. The
+# flow leaves scan_en free (FEC_FLOW_SCAN), so that hold repair also sees the
+# shift paths.
+if {$mode eq "func" && ![info exists ::env(FEC_FLOW_SCAN)]} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -56,3 +58,10 @@ set_input_delay {*}$outside -max $budget $data_inputs
 set_input_delay {*}$outside -min 0.0 $data_inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# SCAN ENABLE IN THE FLOW
+# scan_en only moves in shift, at the 10 ns test clock, so the flow gives it no
+# input budget at the line period.
+if {$mode eq "func" && [info exists ::env(FEC_FLOW_SCAN)]} {
+    set_input_delay {*}$outside -max 0.0 [get_ports scan_en]
+}

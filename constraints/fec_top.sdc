@@ -47,9 +47,11 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # MODE
-if {$mode eq "func"} {
-    # Scan shift is off in functional operation, so the SE pins of the scan
-    # flops and clock gates are held low and only capture paths are timed.
+# Scan shift is off in functional operation, so the SE pins of the scan
+# flops and clock gates are held low and only capture paths are timed. The
+# flow leaves scan_en free (FEC_FLOW_SCAN), so that hold repair also sees the
+# shift paths.
+if {$mode eq "func" && ![info exists ::env(FEC_FLOW_SCAN)]} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -100,3 +102,10 @@ set_output_delay {*}$axi -max [expr {$other_share * $axi_period}] [get_ports {ir
 set_output_delay {*}$axi -min 0.0 [get_ports {irq scan_out[5]}]
 set_input_delay {*}$axi -max [expr {$other_share * $axi_period}] [get_ports {axi_rst_n scan_in[5]}]
 set_input_delay {*}$axi -min 0.0 [get_ports {axi_rst_n scan_in[5]}]
+
+# SCAN ENABLE IN THE FLOW
+# scan_en only moves in shift, at the 10 ns test clock, so the flow gives it no
+# input budget at the line period.
+if {$mode eq "func" && [info exists ::env(FEC_FLOW_SCAN)]} {
+    set_input_delay {*}$line -max 0.0 [get_ports scan_en]
+}

@@ -22,7 +22,54 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "fec_top_tb",
+    "files": [
+      "rtl/fec_gf11_pkg.sv",
+      "rtl/fec_crossbar.sv",
+      "rtl/fec_flip_return.sv",
+      "rtl/fec_funnel.sv",
+      "rtl/fec_inner_bm.sv",
+      "rtl/fec_inner_chien.sv",
+      "rtl/fec_inner_corrector.sv",
+      "rtl/fec_inner_syndrome.sv",
+      "rtl/fec_line_reset.sv",
+      "rtl/fec_regfile.sv",
+      "rtl/fec_rx_framer.sv",
+      "rtl/fec_scheduler.sv",
+      "rtl/fec_slice.sv",
+      "rtl/fec_slice_flip_queue.sv",
+      "rtl/fec_slice_router.sv",
+      "rtl/fec_slice_stats.sv",
+      "rtl/fec_sram.sv",
+      "rtl/fec_stat.sv",
+      "rtl/fec_top.sv",
+      "rtl/fec_tx_framer.sv",
+      "rtl/fec_xb_reader.sv",
+      "tb/fec_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=three_iter",
+      "+test=few_roots",
+      "+test=every_block",
+      "+test=bit2047",
+      "+test=counters",
+      "+test=sof_phase",
+      "+test=short_frames",
+      "+test=spacing",
+      "+test=gaps",
+      "+test=resets",
+      "+test=irq"
+    ],
+    "instance": "dut.u_outer"
+  },
   "spec": "doc/plan.rst",
   "model": null,
   "macros": [],

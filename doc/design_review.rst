@@ -105,7 +105,8 @@ or run that covers it. A test named there that does not yet pass is listed in
        reaches a counter after the clear.
      - minor
      - The top stretches the line reset and releases the counters last.
-     - bench run ``resets``
+     - bench run ``resets``, with counter reads in each cycle of the stretch
+       and an ``rx_sof`` in each of cycles 1 to 16
    * - R14
      - 897.2 ps is 1.11458 GHz, below 1.1146 GHz.
      - minor
@@ -118,4 +119,27 @@ or run that covers it. A test named there that does not yet pass is listed in
        after its first word.
      - serious
      - The tx framer starts 8 cycles before the slot boundary after O3.
-     - bench run ``spacing``, which fails without the fix
+     - bench run ``spacing``, which fails without the fix; the send assertion
+       in ``fec_top`` and the ``o3_tail`` frames of bench run ``three_iter``
+       for the O3 flips that land early in the send slot
+   * - R16
+     - The slice floorplan turns its SRAMs by R90 and MYR90. The fins and
+       gates of a FinFET process run one way across the die, so a turned
+       SRAM cannot be built. The abstract has no devices, so placement, DRC
+       and LVS all pass with it.
+     - serious
+     - SRAMs are placed only in R0, R180, MX or MY. Four stand along the
+       south edge in two pairs that face a logic strip, and the fifth stands
+       above the west pair, facing the engine. This replaces the orientations
+       of R8.
+     - the floorplan check in CI (macro orientation)
+   * - R17
+     - The 15% SLVT cap at base does not show that the ECO can reach
+       897.1 ps. A level whose slow paths need more than 3% of its instances
+       changed, or more than 35% SLVT, cannot be closed once the RTL is frozen.
+     - serious
+     - RTL freeze is confirmed only after a trial ECO on each routed base
+       database reaches 897.1 ps within the 3% and 35% limits. A path that
+       fails is fixed in the base design.
+     - the trial ECO's sign-off run at 897.1 ps on every level, before RTL
+       freeze (not built yet)

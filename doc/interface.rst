@@ -214,11 +214,21 @@ Resets
   ``tx_sof`` and ``tx_data`` are 0 from one cycle later, since the tx
   registers lie at the east edge, far from ``rst_n``.
 - The line reset lasts 16 cycles after ``rst_n`` is sampled high. With cycle 0
-  as the first cycle in which ``rst_n`` is high, cycle 16 is the first in which
-  an ``rx_sof`` is taken. A one-cycle ``rst_n`` has the same effect.
-- A counter read accepted while the line reset is active completes with SLVERR
-  (``rresp`` = 2), returns 0 and clears nothing. Other registers answer as
-  usual, and ``DEC_FAIL`` events of discarded frames are never raised.
+  as the first cycle in which ``rst_n`` is high, words in cycles 0 to 15 are
+  ignored, ``rx_sof`` included, and cycle 16 is the first in which a word is
+  taken. A frame whose ``rx_sof`` falls in cycles 0 to 15 is dropped whole,
+  because its later words carry no ``rx_sof``. A one-cycle ``rst_n`` has the
+  same effect.
+- Everything behind the receive port and the counters leaves reset by cycle
+  16, so a frame that starts in cycle 16 is decoded and counted in full.
+- A counter read is answered by the clock edge that takes its address (an
+  ``axi_clk`` edge, which is also the ``clk`` edge that ends a line cycle). At
+  the first edge that samples ``rst_n`` low it returns the count from before
+  that edge with OKAY. At every later edge up to the one that ends cycle 15 it
+  completes with SLVERR (``rresp`` = 2), returns 0 and clears nothing. From the
+  edge that ends cycle 16 it is answered as usual. Other registers always
+  answer as usual, and ``DEC_FAIL`` events of discarded frames are never
+  raised.
 
 ``axi_rst_n`` alone:
 

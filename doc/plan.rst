@@ -207,8 +207,9 @@ ends.
   and O3. An inner pass starts at its slot boundary. An outer pass starts its
   first syndrome cycle δ cycles after its slot boundary.
 - The tx framer sends the frame as 3,264 words without a gap, from 8 cycles
-  before the first slot boundary after its O3, which is seven slots after its
-  start. The 8 cycles cover the path from the last input word to its row
+  before the slot boundary seven slots after its start. That boundary ends
+  the slot that follows O3's, so O3's last flips land early in the slot before
+  the send. The 8 cycles cover the path from the last input word to its row
   write (5 cycles), which can make a frame miss a slot boundary and then wait
   one more slot for the start rule.
 
@@ -250,13 +251,30 @@ codeword 0, so δ ≤ 98. ``fec_top`` sets δ = 86, the middle of the window.
 The window rests on these latencies, so any pipeline register added to an
 engine must be checked against it.
 
+O3 has no inner pass after it, and its flips meet the send instead. The flips
+of outer codeword 31 are on the slice ports by cycle δ + 1,048 of O3's slot,
+which is cycle δ − 40 of the next slot, and the bench sees them in the SRAM
+at most 13 cycles later. The send starts with ``tx_go`` in cycle 1,071 of that
+next slot and reads its first row two cycles later. ``fec_top`` asserts that
+no flip command for a frame's SRAM reaches the slice ports in the 24 cycles
+before its ``tx_go`` (enough for a full queue of four read-modify-writes) or
+during its send. This holds for δ ≤ 1,087, so only the window above bounds δ,
+and both of its ends are safe. The bench's ``o3_tail`` frames put the last
+flips of O3 in row 15 of inner codewords 0, 3 and 63. At δ = 86 the last of
+them is written 1,014 cycles before ``tx_go``, and row 15 of inner codeword 0
+is read 1,065 cycles after its last flip. The margins are 12 cycles larger at
+δ = 74 and 12 smaller at δ = 98. Starting the send a slot earlier, at the end
+of O3's own slot, would read row 15 of inner codeword 0 in cycle 32 of the
+next slot, before the flips of codeword 31 land for any δ above about 60.
+
 A frame's last word leaves at most 12 slots (13,056 cycles) after its last
 word arrived, so at most 16,320 cycles after its first word when the input
 has no gaps. Counted exactly, ready comes at most 1,093 cycles after the last
 word, the start at most one slot later, and the last output word 7 slots and
-3,263 cycles after the start less the 8 cycles of lead, which gives 13,052. The five SRAMs of a slice are used in turn, one frame each from
-its first input word to its last output word, and this bound is what makes
-five enough.
+3,263 cycles after the start less the 8 cycles of lead, which gives 13,052,
+or 16,315 from the first word. The five SRAMs of a slice are used in turn, one
+frame each from its first input word to its last output word, and this bound
+is what makes five enough.
 
 Storage
 -------
@@ -398,11 +416,13 @@ these outlines (run record "Trial netlist").
      - 30,649
      - 5,153 um2 and 7,022 um2 of SRAM
      - 105.6 x 211.2 (2:1)
-     - five SRAMs of 16.72 x 84 um against the east edge, turned so that each
-       84 um pin edge runs east to west (R90 puts the pins south, MYR90 north),
-       in two pairs facing a shared logic strip and one facing the engine;
-       syndromes, Berlekamp-Massey and Chien search above; all signal pins on
-       the west 64 um of the north edge
+     - five SRAMs of 16.72 x 84 um, never turned: only R0, R180, MX or MY,
+       since the fins and gates of the process run one way. Four stand along
+       the south edge in two facing pairs with a logic strip running north
+       between each pair (the 84 um pin edge is the west edge in R0 and the
+       east edge in MY), and the fifth stands above the west pair, facing the
+       engine; syndromes, Berlekamp-Massey and Chien search above; all signal
+       pins on the west 64 um of the north edge
    * - ``fec_outer``
      - 19,135
      - 2,989 um2
@@ -429,6 +449,21 @@ period, every other port 50% of its clock. In ``shift`` every port has 50% of
 registered at the partition's edge, and the partitions' own configurations
 give 65% of the period to the outside and 35% to the inside: 604.4 ps and
 325.4 ps at 929.8 ps.
+
+Closure margins
+---------------
+
+The base revision closes at 929.8 ps with at most 15% SLVT cells at every
+level. The ECO period is 32.7 ps shorter with the same 27.9 ps setup
+uncertainty, so every path with less than 32.7 ps of base slack must be sped
+up on the routed database, with at most 3% of a level's instances changed and
+SLVT at most 35% of its cells after every round.
+
+Because the RTL cannot change after freeze, RTL freeze is confirmed only after
+a trial ECO on each level's routed base database reaches 897.1 ps within the
+3% changed-instance and 35% SLVT limits. A path that the trial cannot close is
+fixed in the base design (pipelining, logic or placement), and the trial is
+repeated on the new database.
 
 Clocks and resets
 -----------------
@@ -458,9 +493,12 @@ the SRAMs, whose Liberty view is typical only.
 
 Both resets are active low and synchronous to their own clock, since ASAP7's
 scan flip-flops have no asynchronous reset. ``fec_top`` stretches ``rst_n``
-over the partition edge registers and the ``stat_`` pipeline and releases the
-counters last, so the line reset lasts 16 cycles after ``rst_n`` is sampled
-high.
+over the partition edge registers and the ``stat_`` pipeline, so the line reset
+lasts 16 cycles after ``rst_n`` is sampled high. With cycle 0 as the first
+cycle in which ``rst_n`` is high, the partitions leave reset in cycle 4 (cycle
+5 behind their edge registers), and the top's line logic, the receive port and
+the counters leave it together in cycle 16. A frame taken in cycle 16 thus
+finds every unit behind the port running, and nothing is taken earlier.
 
 Modes: ``func`` holds ``scan_en`` at 0 by case analysis, and ``shift`` leaves
 it free and runs both clocks at 10 ns. Every level has full scan. A chain is

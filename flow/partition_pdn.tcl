@@ -17,8 +17,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM GRID
-# The SRAM supply stripes are on M4 and run north to south once the SRAM is
-# turned. The M6 straps cross them and drop onto them with stacked vias.
+# The SRAM supply stripes run east to west on M4, under the core grid's M5
+# straps.
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
@@ -28,5 +28,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {[llength $sram_masters]} {
     define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {2.16 2.16 2.16 2.16}
-    add_pdn_connect -grid sram -layers {M4 M6}
+    add_pdn_connect -grid sram -layers {M4 M5}
 }

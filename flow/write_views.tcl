@@ -1,16 +1,26 @@
 set corner $::env(VIEW_CORNER)
 set name $::env(DESIGN_NAME)
+set stage $::env(VIEW_STAGE)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+read_db $::env(RESULTS_DIR)/$stage.odb
 set ::env(SIGNOFF_MODE) func
-source $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
-# The clock is ideal before the tree, so the view carries no insertion delay.
-set_clock_latency -source 0 [all_clocks]
+# PARASITICS AND CLOCKS
+# A routed partition is timed on its extracted parasitics with the tree
+# propagated, so the view carries its insertion delay. A placed one has ideal
+# clocks and no insertion delay, which only early runs use.
+if {$stage eq "6_final"} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+    set ::clock_tree_built 1
+    source $::env(FEC_SDC)
+} else {
+    source $::env(FEC_SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    set_clock_latency -source 0 [all_clocks]
+}
 write_timing_model -library_name ${name}_$corner -cell_name $name $::env(RESULTS_DIR)/${name}_$corner.lib
 
 # Every layer the partition uses is blocked whole in the abstract, so the top

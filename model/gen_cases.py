@@ -438,6 +438,49 @@ def late_flips(rng):
     return frames, check
 
 
+TAIL_CODEWORDS = (0, 63, 3)
+
+
+def o3_tail(rng):
+    frames = []
+
+    # The chain of chain_to_outer with C fixed and outer codewords 30 and 31
+    # among those that only O3 corrects, so the last flips of the frame land in
+    # row 15 of C. The transmit framer reads that row of inner codeword 0 in
+    # its first codeword and that of 63 last of all. Codeword 3 is slice 3's
+    # first.
+    for c in TAIL_CODEWORDS:
+        frame = Frame(rng)
+        others = [i for i in range(fec.INNER_COUNT) if i != c]
+        a, b = (int(i) for i in rng.choice(others, 2, replace=False))
+        z, y, v, u = (int(j) for j in rng.choice(30, 4, replace=False))
+        frame.flip_block(rng, a, z, 1)
+        frame.flip_block(rng, a, y, 7)
+        frame.flip_block(rng, a, v, 3)
+        frame.flip_block(rng, b, y, 1)
+        frame.flip_block(rng, b, v, 6)
+        for w in (u, 30, 31, 29 if u != 29 else 28):
+            frame.flip_block(rng, b, w, 1)
+            frame.flip_block(rng, c, w, 3)
+        frame.noise(rng, 0.001, avoid=[a, b, c])
+        frames.append(frame)
+
+    def check(frames, results, report):
+        for index, (frame, result) in enumerate(zip(frames, results)):
+            assert np.array_equal(result.frame, frame.sent)
+            assert iterations_needed(frame.received(), result) == 3
+            c = TAIL_CODEWORDS[index]
+            for j in (30, 31):
+                for record in result.passes[1:5:2]:
+                    assert j not in record.results or record.results[j].fail, "O1 or O2 corrects %d" % j
+                decoded = result.passes[5].results[j]
+                places = [fec.outer_to_storage(j, p) for p in decoded.roots]
+                assert not decoded.fail and len(places) == 3
+                assert all(i == c and s // 128 == 15 for i, s in places)
+            report("frame %d: O3 flips codewords 30 and 31 in row 15 of inner codeword %d" % (index, c))
+    return frames, check
+
+
 CASES = (
     ("clean", 101, clean),
     ("workload", 216, workload),
@@ -447,6 +490,7 @@ CASES = (
     ("bit2047", 606, bit2047),
     ("uncorrectable", 707, uncorrectable),
     ("late_flips", 808, late_flips),
+    ("o3_tail", 909, o3_tail),
 )
 
 

@@ -386,4 +386,55 @@ module fec_top (
   // The flow stitches the top's own registers into chains 4 and 5.
   assign scan_out[5] = 1'b0;
 
+  // CHECKS
+  // Every flip of a frame must be on the slice ports FLIP_SETTLE cycles
+  // before the send of that frame starts, which covers the slice edge and its
+  // queue of four read-modify-writes. The transmit framer then never reads a
+  // row with a flip still to land, whichever row it is.
+  localparam int FLIP_SETTLE = 24;
+  localparam int SRAM_COUNT = 5;
+
+  logic [3:0]                flip_command;
+  logic [SRAM_COUNT-1:0]     flip_hit;
+  logic [SRAM_COUNT-1:0][4:0] flip_age;      // cycles since the last flip command, saturating
+  logic                      sending;
+  logic [2:0]                send_sram;
+
+  assign flip_command = xb_en & xb_flip;
+
+  always_comb begin
+    flip_hit = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (flip_command[s])
+        flip_hit[xb_sram[s]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!live) begin
+      flip_age <= {SRAM_COUNT{5'(FLIP_SETTLE)}};
+      sending  <= 1'b0;
+    end else begin
+      for (int m = 0; m < SRAM_COUNT; m++) begin
+        if (flip_hit[m])
+          flip_age[m] <= 5'd0;
+        else if (flip_age[m] != 5'(FLIP_SETTLE))
+          flip_age[m] <= flip_age[m] + 5'd1;
+      end
+      if (tx_go)
+        sending <= 1'b1;
+      else if (rd_en[3] && rd_row == 8'hff)
+        sending <= 1'b0;
+    end
+    if (tx_go)
+      send_sram <= tx_sram;
+  end
+
+  always_ff @(posedge clk) begin
+    if (live) begin
+      assert (!(tx_go && flip_age[tx_sram] != 5'(FLIP_SETTLE)));
+      assert (!(sending && flip_hit[send_sram]));
+    end
+  end
+
 endmodule

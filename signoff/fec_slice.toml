@@ -44,3 +44,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis and the chain is stitched after placement"
+
+# POWER
+# The fakeram view has no power tables, so each SRAM counts at the device's
+# figure for a 256 x 128 single-port array.
+[power]
+macro_mw.fakeram_256x128 = 1.5

@@ -1,4 +1,4 @@
-include = "signoff/fec_top.limits.toml"
+include = ["signoff/fec_top.limits.toml", "signoff/fec_top.bumps.toml"]
 design = "design.json"
 
 # axi_clk is made from the line clock's source with its rising edges on those
@@ -42,3 +42,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis and the chains are stitched after placement"
+
+# POWER
+# The feed points of the device's bumps are in signoff/fec_top.bumps.toml,
+# which flow/bump_sources.tcl writes from the routed top.
+[power]
+macro_mw.fakeram_256x128 = 1.5

@@ -183,6 +183,22 @@ module fec_top_tb;
     return length;
   endfunction
 
+  // Index of a case already in the library, else loads it.
+  function automatic int find_case(string name, int least, output int frames);
+    int first;
+    first = -1;
+    frames = 0;
+    for (int f = 0; f < library_size; f++) begin
+      if (frame_name[f] == $sformatf("%s[0]", name))
+        first = f;
+      if (first >= 0 && frame_name[f] == $sformatf("%s[%0d]", name, f - first))
+        frames = f - first + 1;
+    end
+    if (first >= 0)
+      return first;
+    return load_case(name, least, frames);
+  endfunction
+
   // Appends a case to the library and returns the index of its first frame, or -1.
   function automatic int load_case(string name, int least, output int frames);
     string stem;
@@ -241,6 +257,7 @@ module fec_top_tb;
   bit line_judging = 1'b0;
   int release_count = -1;          // cycles since rst_n was first high, -1 in reset
   bit line_active = 1'b0;
+  bit counters_live = 1'b0;        // a counter read taken in this cycle is answered with OKAY
   int epoch = 0;                   // line resets so far
 
   int rx_tag_frame = -1;           // library frame and word now on rx_data
@@ -296,6 +313,9 @@ module fec_top_tb;
   endfunction
 
   function automatic void receive();
+    // The counters enter the line reset at the edge that first samples rst_n low, so a read taken at
+    // that edge is still answered. The rx port ignores the word of that cycle.
+    counters_live = release_count >= RESET_CYCLES - 1;
     if (!rst_n) begin
       release_count = -1;
       rx_frame = -1;
@@ -602,7 +622,7 @@ module fec_top_tb;
       check_read_response();
     if (read_accepted) begin
       record.address = s_axi_araddr;
-      record.line_active = line_active;
+      record.line_active = counters_live;
       record.enable = enable_model;
       record.epoch = epoch;
       reads_waiting.push_back(record);
@@ -1336,6 +1356,93 @@ module fec_top_tb;
     expect_read(IRQ_STATUS, 32'd0);
   endtask
 
+  // Counter reads taken in each cycle from the edge that first samples rst_n low to cycle 16 after
+  // the release, and rx_sof in each cycle from 1 to 16. A frame taken in the stretch would only show
+  // once complete and decoded, so the sofs of cycles 1 to 15 share one release: a frame that starts
+  // at any of them is completed by the words that follow without a sof, and its inner pass would
+  // reach the counters.
+  task automatic run_reset_release();
+    int workload;
+    int frames;
+    int base;
+    longint mark;
+    longint release_at;
+    logic [7:0] counters [3];
+    workload = find_case("workload", 2, frames);
+    if (workload < 0)
+      return;
+    counters = '{CORR_ONES, CORR_ZEROS, UNCORR_CW};
+    watchdog_limit = cycle + 18 * 40 + 6 * SLOT_CYCLES + 2 * FRAME_WORDS + TX_BOUND + 8000;
+    reset_both();
+    reg_write(IRQ_ENABLE, 32'd1, 4'h1);
+
+    // READ AT THE FIRST LOW EDGE
+    mark = cycle + 6;
+    if (axi_level(mark))
+      mark++;
+    fork
+      begin
+        logic [31:0] data;
+        logic [1:0] resp;
+        read_at(mark, CORR_ONES, data, resp);
+        if (resp != OKAY)
+          fail($sformatf("counter read at the edge that first samples rst_n low gave rresp %0d", resp));
+      end
+      begin
+        wait_cycle(mark);
+        rst_n = 1'b0;
+      end
+    join
+
+    // ONE RELEASE PER READ CYCLE
+    for (int k = 0; k <= RESET_CYCLES; k++) begin
+      rst_n = 1'b0;
+      release_at = cycle + 4;
+      if (axi_level(release_at + k))
+        release_at++;
+      fork
+        begin
+          wait_cycle(release_at);
+          rst_n = 1'b1;
+          line_release = cycle;
+        end
+        begin
+          logic [31:0] data;
+          logic [1:0] resp;
+          read_at(release_at + k, counters[k % 3], data, resp);
+          if (data != '0 || resp != (k < RESET_CYCLES ? SLVERR : OKAY))
+            fail($sformatf("counter read in cycle %0d after the release gave %h with rresp %0d", k, data, resp));
+        end
+      join
+      rx_idle(2);
+    end
+
+    // SOF IN EVERY CYCLE OF THE STRETCH
+    rst_n = 1'b0;
+    line_step();
+    rst_n = 1'b1;
+    line_release = cycle;
+    rx_idle(1);
+    repeat (RESET_CYCLES - 1)
+      send_words(workload, 0, 1, 1'b1, 0);
+    send_words(workload, 1, FRAME_WORDS - 1, 1'b0, 0);
+    rx_idle_until(line_release + RESET_CYCLES + 5 * SLOT_CYCLES + 64);
+    check_counters();
+
+    // SOF IN CYCLE 16
+    rst_n = 1'b0;
+    line_step();
+    rst_n = 1'b1;
+    line_release = cycle;
+    base = frames_out;
+    rx_idle_until(line_release + RESET_CYCLES);
+    send_frame(workload + 1);
+    drain();
+    check_counters();
+    if (frames_out != base + 1)
+      fail($sformatf("%0d frames left after a frame that started in cycle 16, not 1", frames_out - base));
+  endtask
+
   task automatic run_irq();
     int first;
     int frames;
@@ -1459,14 +1566,19 @@ module fec_top_tb;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "workload": run_workload();
-      "three_iter", "few_roots", "bit2047": run_case(test_name);
+      "three_iter": run_case(test_name, "o3_tail");
+      "few_roots", "bit2047", "o3_tail": run_case(test_name);
       "every_block": run_case(test_name, "late_flips");
       "counters": run_counters();
       "sof_phase": run_sof_phase();
       "short_frames": run_short_frames();
       "spacing": run_spacing();
       "gaps": run_gaps();
-      "resets": run_resets();
+      "resets": begin
+        run_resets();
+        run_reset_release();
+      end
+      "reset_release": run_reset_release();
       "irq": run_irq();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -7,6 +7,9 @@ export DESIGN_NAME = fec_slice
 export DESIGN_NICKNAME = fec_slice
 export VERILOG_FILES = $(shell python3 $(FLOW_DIR)/design_files.py $(PROJECT_DIR) designs/fec_slice.json)
 export SDC_FILE = $(PROJECT_DIR)/constraints/fec_slice.sdc
+# The SDC is read again after the tree, when SDC_FILE is no longer set.
+export FEC_SDC = $(SDC_FILE)
+export FEC_FLOW_SCAN = 1
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
@@ -54,3 +57,18 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# SCAN CHAIN
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = clk:scan_in:scan_out
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING AND FINISH
+export SKIP_REPORT_METRICS = 1

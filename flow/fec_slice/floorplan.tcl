@@ -1,8 +1,9 @@
-# SRAM STACK
-# The five SRAMs are turned so that each 84 um pin edge runs east to west. They
-# form two pairs that face a shared logic strip, and a fifth that faces the
-# engine above. The stack stands against the east edge, which leaves a column
-# of rows on the west for the wires between the strips and the engine.
+# SRAM TIERS
+# SRAMs are never turned, since the fins and gates of a FinFET process run one
+# way across the die. Unturned, the 84 um pin edge runs north to south, on the
+# west side in R0 and on the east side in MY. Four SRAMs stand along the south
+# edge in two pairs, each facing a shared logic strip that runs north into the
+# engine. The fifth stands above the west pair and faces the engine.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -23,24 +24,32 @@ if {[llength $srams] != 5} {
     utl::error FLW 911 "Expected 5 SRAMs, found [llength $srams]."
 }
 
-set sram_width 84.0         ;# 84 um pin edge, east to west after the turn
-set sram_height 16.72
-set strip_height 13.5       ;# logic strip between a facing pair
-set back_gap 1.08           ;# between the backs of two SRAMs
+set sram_width 16.72
+set sram_height 84.0        ;# pin edge
+set back_gap 1.08           ;# between the backs of the two pairs
+set tier_gap 1.08           ;# between the west pair and the fifth SRAM
 set halo 2.16
 
-# South to north: pins north, strip, pins south, back to back, pins north,
-# strip, pins south, back to back, pins north towards the engine.
-set orients {MYR90 R90 MYR90 R90 MYR90}
-set spaces [list $strip_height $back_gap $strip_height $back_gap 0.0]
-set x [expr {$core_left + floor(($core_right - $sram_width - $core_left) / $site_width) * $site_width}]
-set y $core_bottom
-foreach inst $srams orient $orients space $spaces {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+# The two strips share what the four SRAMs and the back gap leave.
+set strip [expr {($core_right - $core_left - 4 * $sram_width - $back_gap) / 2.0}]
+set strip [expr {floor($strip / $site_width) * $site_width}]
+
+# West to east: pins east, strip, pins west, back to back, pins east, strip,
+# pins west. The last one stands flush with the east edge of the core.
+set lefts [list $core_left \
+    [expr {$core_left + $sram_width + $strip}] \
+    [expr {$core_left + 2 * $sram_width + $strip + $back_gap}] \
+    [expr {$core_right - $sram_width}]]
+foreach inst [lrange $srams 0 3] orient {MY R0 MY R0} x $lefts {
+    set x [expr {$core_left + floor(($x - $core_left) / $site_width) * $site_width}]
+    place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation $orient
     $inst setPlacementStatus FIRM
-    set top [expr {$y + $sram_height}]
-    set y [expr {$core_bottom + ceil(($top + $space - $core_bottom) / $row_height) * $row_height}]
 }
+
+set tier_bottom [expr {$core_bottom + ceil(($sram_height + $tier_gap) / $row_height) * $row_height}]
+set fifth [lindex $srams 4]
+place_macro -macro_name [$fifth getName] -location [list $core_left $tier_bottom] -orientation MY
+$fifth setPlacementStatus FIRM
 
 # KEEP-OUTS
 # Every SRAM gets a halo, and the tapcell step cuts the rows inside it.

@@ -4,7 +4,7 @@ SLICE_VIEWS = $(PROJECT_DIR)/build/flow/fec_slice/results/asap7/fec_slice/base
 OUTER_VIEWS = $(PROJECT_DIR)/build/flow/fec_outer/results/asap7/fec_outer/base
 
 # DESIGN
-# The partitions are hard macros here, read from the views of their placed
+# The partitions are hard macros here, read from the views of their routed
 # databases. Their own top files are left out, so slang takes each partition
 # from its Liberty view as a black box with no parameters. The SRAM view is
 # read too, because slang resolves every module it is given, fec_sram among
@@ -15,6 +15,9 @@ export DESIGN_NICKNAME = fec_top
 export VERILOG_FILES = $(filter-out %/fec_slice.sv %/fec_outer.sv,\
 	$(shell python3 $(FLOW_DIR)/design_files.py $(PROJECT_DIR) design.json))
 export SDC_FILE = $(PROJECT_DIR)/constraints/fec_top.sdc
+# The SDC is read again after the tree, when SDC_FILE is no longer set.
+export FEC_SDC = $(SDC_FILE)
+export FEC_FLOW_SCAN = 1
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/fec_slice.lef $(OUTER_VIEWS)/fec_outer.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/fec_slice_slow.lib $(OUTER_VIEWS)/fec_outer_slow.lib \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
@@ -60,3 +63,23 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# SCAN CHAINS
+# The line clock's chain runs through fec_outer first and then through the
+# top's own registers. The AXI clock has a chain of its own.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = clk:u_outer/scan_out:scan_out[4] axi_clk:scan_in[5]:scan_out[5]
+
+# CLOCK TREE
+# The tree builder reads each partition's insertion delay from its Liberty
+# view and clocks the partition's pin that much earlier.
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING AND FINISH
+export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/fec_top/final_rc.tcl

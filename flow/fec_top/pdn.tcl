@@ -7,7 +7,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2 and straps on M5 and M6 feed the top's own cells. The M8
 # and M9 mesh carries the supply over the whole block, with its pins on M9 for
-# the bumps. M6 and M8 both run east to west, so narrow M7 straps join them,
+# the bumps. M9 straps of each rail stand 10 um apart, so that every 16 um bump
+# pad covers at least one of its own rail. M6 and M8 both run east to west, so narrow M7 straps join them,
 # one pair every 5.4 um so that every 12 um channel between slices gets both
 # nets.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -17,16 +18,16 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Wider cut pitches keep the V6 and V8 arrays at the deck's spacing.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITION GRID
 # The M7 straps cross the partitions' M6 supply pins and drop onto them.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {fec_slice fec_outer} -halo {2.16 2.16 2.16 2.16}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -1,0 +1,3 @@
+[power]
+sources.VDD = [["M9", 10.0, 20.0]]
+sources.VSS = [["M9", 15.0, 20.0]]
