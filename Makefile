@@ -28,12 +28,17 @@ stale = if [ -f $(call results,$(1))/2_1_floorplan.odb ] && \
 	$(call orfs,$(1)) clean_floorplan clean_place; fi
 
 # SYNTHESIS
+# flow/restamp.py first keeps a level's results when the content of its inputs
+# is unchanged since its last finished run, whatever their dates.
 .PHONY: synth-slice synth-outer synth-top
 synth-slice:
+	python3 flow/restamp.py check fec_slice
 	$(call orfs,fec_slice) synth
 synth-outer:
+	python3 flow/restamp.py check fec_outer
 	$(call orfs,fec_outer) synth
 synth-top: slice-views outer-views
+	python3 flow/restamp.py check fec_top
 	$(call orfs,fec_top) synth
 
 # FLOORPLAN, PINS, POWER GRID, TAPS AND SCAN SWAP
@@ -63,12 +68,15 @@ top-place: floorplan-top
 slice-final: slice-place
 	$(call stale_tree,fec_slice)
 	$(call orfs,fec_slice) finish
+	python3 flow/restamp.py record fec_slice
 outer-final: outer-place
 	$(call stale_tree,fec_outer)
 	$(call orfs,fec_outer) finish
+	python3 flow/restamp.py record fec_outer
 top-final: top-place
 	$(call stale_tree,fec_top)
 	$(call orfs,fec_top) finish
+	python3 flow/restamp.py record fec_top
 
 TREE_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl
 
@@ -143,7 +151,7 @@ cases:
 	python3 -m model.gen_cases
 
 bench:
-	signoff run signoff/fec_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
+	signoff run signoff/fec_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
 
 check-placed: slice-place
 	CHECK_ODB=$(call results,fec_slice)/3_3_place_gp.odb openroad -no_splash -exit -threads 4 flow/check_placed.tcl
@@ -157,12 +165,34 @@ early-outer: outer-place
 early-top: synth-top
 	signoff run signoff/fec_top.toml --early $(call results,fec_top)/1_2_yosys.v --out build/signoff/ci_early_top
 
+# Four-state simulation in Icarus
+.PHONY: xcheck
+xcheck:
+	tests/xcheck/run_xcheck.sh
+
 ci-parts: bench check-placed early-slice early-outer
 
 ci: model-test
 	$(MAKE) --no-print-directory -j 3 NUM_CORES=4 ci-parts
 	$(MAKE) --no-print-directory NUM_CORES=8 VIEW_STAGE=3_3_place_gp early-top
 	LEVELS="fec_slice fec_outer" $(MAKE) --no-print-directory check-floorplan
+
+# SIGN-OFF
+# The partitions are signed off first, since the top's run reads their
+# verdicts. The bump feed points are written from the routed top.
+.PHONY: signoff signoff-slice signoff-outer signoff-top bumps
+signoff-slice: slice-final
+	signoff run signoff/fec_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/fec_slice
+signoff-outer: outer-final
+	signoff run signoff/fec_outer.toml -j $(SIGNOFF_JOBS) --out build/signoff/fec_outer
+signoff-top: top-final bumps signoff-slice signoff-outer
+	signoff run signoff/fec_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/fec_top
+
+bumps: top-final
+	BUMP_ODB=$(call results,fec_top)/6_final.odb BUMP_TOML=signoff/fec_top.bumps.toml \
+	openroad -no_splash -exit flow/bump_sources.tcl
+
+signoff: signoff-top own-checks xcheck scan-sim
 
 # OWN SIGN-OFF CHECKS
 # Flat timing of the whole hierarchy in sta, clock arrival across the levels

@@ -100,7 +100,10 @@ the bumps to the partition pins) and 1% for each partition (from its pins to
 its cells). The sign-off of the top assumes the device's bump array: rows of
 bumps 50 um apart with the two rails alternating along each row, so that each
 rail has a bump every 100 um in a row, each on a 16 um pad over the M9 straps.
-Each bump is modelled as feed points on the M9 straps under its pad. Each SRAM
+The rails change places from one row to the next, and the first bump of the
+first row is a VDD bump 25 um from the die's south-west corner. Each bump is
+modelled as three feed points on every M9 strap of its rail under its pad
+(``flow/bump_sources.tcl`` writes them into ``signoff/fec_top.bumps.toml``). Each SRAM
 counts at least 1.5 mW in the analysis.
 
 Hand-off views

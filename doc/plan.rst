@@ -504,3 +504,60 @@ Modes: ``func`` holds ``scan_en`` at 0 by case analysis, and ``shift`` leaves
 it free and runs both clocks at 10 ns. Every level has full scan. A chain is
 clocked by one clock only, and clock gates are ICG cells behind
 ``fec_clock_gate`` with the test enable on ``scan_en``.
+
+Scan
+----
+
+Synthesis maps every register to DFFHQN, which has a scan twin, and the
+floorplan stage swaps each for the SDFH of the same drive and Vt. After global
+placement the chains are stitched by location, one chain per clock: the flops
+are taken in bands of 32 rows running away from the chain's head, snaking
+east and west, and each QN drives the next SI. SDFH has only QN, so every link
+inverts, and the shift simulation counts the inversions. The last QN drives the
+tail port through a buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - path
+   * - 0 to 3
+     - ``clk``
+     - ``scan_in[i]``, slice *i*, ``scan_out[i]``
+   * - 4
+     - ``clk``
+     - ``scan_in[4]``, ``fec_outer``, the top's line registers, ``scan_out[4]``
+   * - 5
+     - ``axi_clk``
+     - ``scan_in[5]``, the top's AXI registers, ``scan_out[5]``
+
+The flow leaves ``scan_en`` free, so that hold repair after the clock tree also
+covers the SI paths, and gives it no input budget at the line period, since it
+only moves at the 10 ns test clock. Sign-off holds it at 0 in ``func``.
+
+Clock trees
+-----------
+
+Each level builds its own tree with BUFx8 and BUFx12 in LVT, estimated on M5
+(about 19 ohm/um against the platform's 51 for clock wires). The SRAMs' clock
+pins are taken off the clock net before the tree is built and joined to the
+nearest leaf of the ungated register tree after it, because the tree builder
+would otherwise clock them from a macro tree well ahead of the registers. The
+SDC is then read again with propagated clocks, so that the port budgets follow
+the tree's mean arrival, and setup and hold are repaired with 10 ps of margin.
+
+The partitions' views carry their insertion delay as clock tree paths (about
+175 to 230 ps for ``fec_outer`` at the slow corner), and the top's tree clocks
+each partition pin that much ahead of the top's own registers.
+
+Power grid
+----------
+
+The partitions have rails on M1 and M2 and straps on M5 and M6, with the M6
+straps as their supply pins. The SRAMs' M4 rails run east to west and are
+joined from the M5 straps. The top adds M7 straps over its whole core, which
+drop onto the partitions' M6 pins, and a mesh on M8 (20 um pitch) and M9
+(10 um pitch for each rail, so that every 16 um bump pad covers a strap of
+its own rail). Vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and
+between M8 and M9 0.114 um, to keep the via arrays at the rule deck's spacing.

@@ -18,6 +18,9 @@ set ratios {fec_slice 0.5 fec_outer 1.0 fec_top 1.5}
 set slice_pin_span 64.0
 set max_channel 12.0
 set min_halo 2.0
+# The specification allows 35% SLVT after every ECO round. The base revision
+# keeps to 15%, so that the rounds for the raised clock have room to swap Vt.
+set max_slvt 15.0
 set misses 0
 
 proc miss {level message} {
@@ -55,6 +58,29 @@ proc overlaps {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
     return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# Whether a net is the port's own or reaches it through buffers only, since
+# placement buffers scan_en from its port.
+proc buffered_from {net port} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
 }
 
 # The edge of the die that a pin lies on, or "inside".
@@ -97,7 +123,7 @@ proc sram_pin_side {block inst} {
 foreach level $levels {
     set path $build/$level/results/asap7/$level/base/$stage.odb
     if {![file exists $path]} {
-        miss $level "no placed database $path"
+        miss $level "no database $path"
         continue
     }
     set db [odb::dbDatabase_create]
@@ -115,9 +141,19 @@ foreach level $levels {
     set flops 0
     set scan_flops 0
     set open_enables 0
-    set scan_enable [[$block findBTerm scan_en] getNet]
+    set cells 0
+    set slvt 0
+    set enable_nets {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        # Fill and decap (CORE_SPACER) count as free area.
+        if {[$master getType] eq "CORE_SPACER"} continue
+        if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+            incr cells
+            if {[string match *_SL [$master getName]]} {
+                incr slvt
+            }
+        }
         set area [expr {$area + [microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
         if {[$master isBlock]} {
             lappend macros $inst
@@ -127,7 +163,11 @@ foreach level $levels {
         }
         if {[string match SDFH* [$master getName]]} {
             incr scan_flops
-            if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+            set net [[$inst findITerm SE] getNet]
+            if {![dict exists $enable_nets $net]} {
+                dict set enable_nets $net [buffered_from $net scan_en]
+            }
+            if {![dict get $enable_nets $net]} {
                 incr open_enables
             }
         }
@@ -135,6 +175,12 @@ foreach level $levels {
     set utilization [expr {100.0 * $area / $core_area}]
     if {$level ne "fec_top" && abs($utilization - $target_utilization) > $utilization_tolerance} {
         miss $level [format "utilization %.1f%%, planned %.0f%%" $utilization $target_utilization]
+    }
+
+    # VT MIX
+    set slvt_share [expr {$cells > 0 ? 100.0 * $slvt / $cells : 0.0}]
+    if {$slvt_share > $max_slvt} {
+        miss $level [format "SLVT %.1f%% of %d cells, at most %.0f%%" $slvt_share $cells $max_slvt]
     }
 
     # OUTLINE
@@ -222,8 +268,12 @@ foreach level $levels {
         set name [$inst getName]
         set orient [$inst getOrient]
         set side [sram_pin_side $block $inst]
-        if {!(($orient eq "R90" && $side eq "south") || ($orient eq "MYR90" && $side eq "north"))} {
-            miss $level "SRAM $name is $orient with its pins on the $side side, planned R90 (south) or MYR90 (north)"
+        if {$orient ni {R0 R180 MX MY}} {
+            miss $level "SRAM $name is $orient, turned by 90 degrees"
+            continue
+        }
+        if {$side ni {east west}} {
+            miss $level "SRAM $name has its pins on the $side side, planned east or west"
             continue
         }
         set halo [$inst getHalo]
@@ -248,10 +298,10 @@ foreach level $levels {
         }
 
         # The band in front of the pin edge must hold rows and no other macro.
-        if {$side eq "north"} {
-            set band [list $x0 [expr {$y1 + $top}] $x1 [expr {$y1 + $top + 4.0}]]
+        if {$side eq "east"} {
+            set band [list [expr {$x1 + $right}] $y0 [expr {$x1 + $right + 4.0}] $y1]
         } else {
-            set band [list $x0 [expr {$y0 - $bottom - 4.0}] $x1 [expr {$y0 - $bottom}]]
+            set band [list [expr {$x0 - $left - 4.0}] $y0 [expr {$x0 - $left}] $y1]
         }
         set rows 0
         foreach row [$block getRows] {
@@ -268,9 +318,9 @@ foreach level $levels {
             if {[overlaps $band $other_box]} {
                 miss $level "SRAM $name faces SRAM [$other getName] across its pin edge"
             }
-            if {$side eq "north" && [sram_pin_side $block $other] eq "south"} {
+            if {$side eq "east" && [sram_pin_side $block $other] eq "west"} {
                 lassign $other_box ox0 oy0 ox1 oy1
-                if {$oy0 > $y1 && $oy0 - $y1 < 20.0 && $ox0 < $x1 && $x0 < $ox1} {
+                if {$ox0 > $x1 && $ox0 - $x1 < 24.0 && $oy0 < $y1 && $y0 < $oy1} {
                     incr facing_pairs
                 }
             }
@@ -318,6 +368,20 @@ foreach level $levels {
                 set slice_top $y1
                 incr index
             }
+            # The row of slices sits against the west, south and east edges
+            # of the core, so those gaps are channels too.
+            lassign [box $block $core_rect] cx0 cy0 cx1 cy1
+            set edge_gaps [list west [expr {[lindex [box $block [[lindex $slices 0] getBBox]] 0] - $cx0}] \
+                east [expr {$cx1 - [lindex [box $block [[lindex $slices end] getBBox]] 2]}]]
+            foreach slice $slices {
+                lappend edge_gaps "south of [$slice getName]" [expr {[lindex [box $block [$slice getBBox]] 1] - $cy0}]
+            }
+            foreach {where channel} $edge_gaps {
+                if {$channel < 0 || $channel > $max_channel} {
+                    miss $level [format "channel of %.2f um to the core edge, %s" $channel $where]
+                }
+            }
+
             lassign [box $block [$outer getBBox]] ox0 oy0 ox1 oy1
             set channel [expr {$oy0 - $slice_top}]
             if {$channel < 0 || $channel > $max_channel} {
@@ -330,8 +394,8 @@ foreach level $levels {
         }
     }
 
-    puts [format "%s: utilization %.1f%%, outline %.2f x %.2f um, %d scan flops, %d SRAMs" \
-        $level $utilization [expr {$dx1 - $dx0}] [expr {$dy1 - $dy0}] $scan_flops [llength $srams]]
+    puts [format "%s: %s, utilization %.1f%%, outline %.2f x %.2f um, SLVT %.1f%% of %d cells, %d scan flops, %d SRAMs" \
+        $level $stage $utilization [expr {$dx1 - $dx0}] [expr {$dy1 - $dy0}] $slvt_share $cells $scan_flops [llength $srams]]
     odb::dbDatabase_destroy $db
 }
 

@@ -67,15 +67,17 @@ package fec_gf11_pkg;
   endfunction
 
   // CONSTANT MULTIPLIERS AS MATRICES
-  // Row m holds the input bits that feed output bit m.
+  // Row m holds the input bits that feed output bit m. The rows are built in a
+  // flat vector because Icarus cannot write a packed array element with two
+  // variable indices in a constant function.
   function automatic logic [10:0][10:0] gf11_matrix(input logic [10:0] constant);
-    logic [10:0][10:0] rows;
+    logic [120:0] rows;
     logic [10:0] column;
 
     column = constant;
     for (int i = 0; i < 11; i++) begin
       for (int m = 0; m < 11; m++)
-        rows[m][i] = column[m];
+        rows[11 * m + i] = column[m];
       column = gf11_times_alpha(column);
     end
     return rows;
@@ -83,13 +85,13 @@ package fec_gf11_pkg;
 
   // Squaring applied k times, which is linear
   function automatic logic [10:0][10:0] gf11_frobenius(input int times);
-    logic [10:0][10:0] rows;
+    logic [120:0] rows;
     logic [10:0] column;
 
     for (int i = 0; i < 11; i++) begin
       column = gf11_power(i << times);
       for (int m = 0; m < 11; m++)
-        rows[m][i] = column[m];
+        rows[11 * m + i] = column[m];
     end
     return rows;
   endfunction

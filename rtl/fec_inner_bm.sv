@@ -28,10 +28,12 @@ module fec_inner_bm
   logic [26:0][10:0] line;
   logic [18:0][10:0] loaded;
 
-  localparam logic [10:0][10:0] SQUARE = gf11_frobenius(1);
-  localparam logic [10:0][10:0] FOURTH = gf11_frobenius(2);
-  localparam logic [10:0][10:0] EIGHTH = gf11_frobenius(3);
-  localparam logic [10:0][10:0] SIXTEENTH = gf11_frobenius(4);
+  // The matrices are flat vectors because Icarus does not take packed array
+  // parameters. gf11_apply reads them as rows of 11 bits.
+  localparam logic [120:0] SQUARE = gf11_frobenius(1);
+  localparam logic [120:0] FOURTH = gf11_frobenius(2);
+  localparam logic [120:0] EIGHTH = gf11_frobenius(3);
+  localparam logic [120:0] SIXTEENTH = gf11_frobenius(4);
 
   always_comb begin
     for (int n = 1; n <= 19; n++) begin
@@ -100,7 +102,7 @@ module fec_inner_bm
   logic [4:0][10:0]  gamma_low;
   logic [15:0][10:0] operand_a;
   logic [15:0][10:0] operand_b;
-  logic [15:0][10:0] product;
+  logic [10:0]       product [15:0];  // unpacked for Icarus, see fec_inner_chien
   logic [10:0]       delta_next;
   logic [10:0][10:0] locator_next;
   logic              exchange;

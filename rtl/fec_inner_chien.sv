@@ -53,8 +53,11 @@ module fec_inner_chien
     return steps;
   endfunction
 
-  localparam logic [T:1][10:0][10:0] TAP = tap_steps();
-  localparam logic [T:1][10:0][10:0] CHUNK = chunk_steps();
+  // Flat vectors of T matrices, tap i at (i - 1) * MATRIX_BITS, because
+  // Icarus does not take packed array parameters
+  localparam int MATRIX_BITS = 11 * 11;
+  localparam logic [T*MATRIX_BITS-1:0] TAP = tap_steps();
+  localparam logic [T*MATRIX_BITS-1:0] CHUNK = chunk_steps();
 
   // GROUP 0 CONTROL
   logic       busy;
@@ -96,18 +99,20 @@ module fec_inner_chien
     end
   end
 
-  // Chunk information, delayed to meet the aligned root flags
+  // Chunk information, delayed to meet the aligned root flags. info_chunk is
+  // flat because Icarus rejects a process that writes part of a packed array
+  // whose other part an assign drives.
   logic [ALIGN:0]      info_valid;
   logic [ALIGN:0]      info_first;
   logic [ALIGN:0]      info_last;
   logic [ALIGN:0]      info_bank;
-  logic [ALIGN:0][5:0] info_chunk;
+  logic [6*ALIGN+5:0]  info_chunk;    // six bits per stage
 
   assign info_valid[0] = busy;
   assign info_first[0] = (chunk == '0);
   assign info_last[0] = final_chunk;
   assign info_bank[0] = bank;
-  assign info_chunk[0] = chunk;
+  assign info_chunk[5:0] = chunk;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -120,7 +125,7 @@ module fec_inner_chien
     info_first[ALIGN:1] <= info_first[ALIGN-1:0];
     info_last[ALIGN:1] <= info_last[ALIGN-1:0];
     info_bank[ALIGN:1] <= info_bank[ALIGN-1:0];
-    info_chunk[ALIGN:1] <= info_chunk[ALIGN-1:0];
+    info_chunk[6*ALIGN+5:6] <= info_chunk[6*ALIGN-1:0];
   end
 
   assign active = |info_valid;
@@ -138,11 +143,13 @@ module fec_inner_chien
   logic [GROUPS-1:0][T:0][10:0] handoff;
   logic [GROUPS-1:0][3:0]       zero;
 
+  // tap and sum are unpacked arrays because Icarus takes a variable index
+  // only in the last dimension of a packed array.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic [T:0][10:0]      coefficient;
-    logic [T:0][3:0][10:0] tap;
+    logic [10:0]           tap [T:0][3:0];
     logic [T:0][10:0]      next;
-    logic [3:0][10:0]      sum;
+    logic [10:0]           sum [3:0];
     logic [3:0][10:0]      value;
     logic [3:0]            found;
 
@@ -153,8 +160,8 @@ module fec_inner_chien
       for (int i = 1; i <= T; i++) begin
         tap[i][0] = coefficient[i];
         for (int b = 1; b < 4; b++)
-          tap[i][b] = gf11_apply(tap[i][b - 1], TAP[i]);
-        next[i] = gf11_apply(tap[i][3], TAP[i]);
+          tap[i][b] = gf11_apply(tap[i][b - 1], TAP[(i - 1) * MATRIX_BITS +: MATRIX_BITS]);
+        next[i] = gf11_apply(tap[i][3], TAP[(i - 1) * MATRIX_BITS +: MATRIX_BITS]);
       end
 
       for (int b = 0; b < 4; b++) begin
@@ -173,7 +180,7 @@ module fec_inner_chien
           coefficient <= locator;
         end else begin
           for (int i = 1; i <= T; i++)
-            coefficient[i] <= gf11_apply(coefficient[i], CHUNK[i]);
+            coefficient[i] <= gf11_apply(coefficient[i], CHUNK[(i - 1) * MATRIX_BITS +: MATRIX_BITS]);
         end
       end
     end else begin : g_later
@@ -184,9 +191,10 @@ module fec_inner_chien
 
     // Sum, then zero detection one cycle later
     always_ff @(posedge search_clk) begin
-      value <= sum;
-      for (int b = 0; b < 4; b++)
+      for (int b = 0; b < 4; b++) begin
+        value[b] <= sum[b];
         found[b] <= (value[b] == '0);
+      end
     end
 
     assign handoff[g] = next;
@@ -229,8 +237,8 @@ module fec_inner_chien
   logic         at_padding_chunk;
 
   always_ff @(posedge clk) begin
-    at_first_chunk <= (info_chunk[ALIGN-1] == 6'd0);
-    at_padding_chunk <= (info_chunk[ALIGN-1] == 6'(PAD_CHUNK));
+    at_first_chunk <= (info_chunk[6*(ALIGN-1) +: 6] == 6'd0);
+    at_padding_chunk <= (info_chunk[6*(ALIGN-1) +: 6] == 6'(PAD_CHUNK));
   end
 
   always_comb begin
@@ -248,7 +256,7 @@ module fec_inner_chien
 
   assign chunk_valid = info_valid[ALIGN];
   assign chunk_first = info_first[ALIGN];
-  assign chunk_index = info_chunk[ALIGN];
+  assign chunk_index = info_chunk[6*ALIGN +: 6];
   assign chunk_roots = roots;
   assign chunk_last = info_last[ALIGN];
   assign chunk_bank = info_bank[ALIGN];

@@ -54,8 +54,8 @@ module fec_inner_corrector #(
   // ROOT BANKS
   // A codeword passes with at most ten roots, so ten chunks with roots are
   // enough. Two banks let the next codeword's search run during write-back.
-  logic [1:0][ENTRIES-1:0][5:0]   entry_chunk;
-  logic [1:0][ENTRIES-1:0][P-1:0] entry_roots;
+  logic [5:0]                     entry_chunk [1:0][ENTRIES-1:0];
+  logic [P-1:0]                   entry_roots [1:0][ENTRIES-1:0];
   logic [1:0][3:0]                entry_count;
   logic                           chunk_any;
   logic [3:0]                     write_index;

@@ -35,8 +35,8 @@ module fec_inner_syndrome
 
   // Chunks are taken in ascending order, so Horner's rule steps by alpha^(-jP)
   // and every chunk bit i carries the weight alpha^(j(i + 2048 - P)).
-  function automatic logic [9:0][10:0][P-1:0] chunk_weights();
-    logic [9:0][10:0][P-1:0] weights;
+  function automatic logic [10*11*P-1:0] chunk_weights();
+    logic [10*11*P-1:0] weights;
     logic [10:0] value;
     logic [10:0] step;
 
@@ -45,7 +45,7 @@ module fec_inner_syndrome
       step = gf11_power(2 * index + 1);
       for (int i = 0; i < P; i++) begin
         for (int m = 0; m < 11; m++)
-          weights[index][m][i] = value[m];
+          weights[(11 * index + m) * P + i] = value[m];
         value = gf11_mul_serial(value, step);
       end
     end
@@ -60,8 +60,11 @@ module fec_inner_syndrome
     return steps;
   endfunction
 
-  localparam logic [9:0][10:0][P-1:0] WEIGHTS = chunk_weights();
-  localparam logic [9:0][10:0][10:0] STEPS = horner_steps();
+  // Flat vectors, because Icarus does not take packed array parameters.
+  // Weight row (index, m) starts at bit (11 * index + m) * P.
+  localparam int MATRIX_BITS = 11 * 11;
+  localparam logic [10*11*P-1:0] WEIGHTS = chunk_weights();
+  localparam logic [10*MATRIX_BITS-1:0] STEPS = horner_steps();
 
   // ROW BUFFER
   // The row moves down by one chunk per cycle, so the partial sums always
@@ -118,7 +121,7 @@ module fec_inner_syndrome
 
   // PARTIAL SUMS AND ACCUMULATORS
   logic [P-1:0]          chunk;
-  logic [9:0][10:0]      partial;
+  logic [10:0]           partial [9:0];   // unpacked for Icarus, see fec_inner_chien
   logic                  accumulator_clk;
 
   assign chunk = row_buffer[P-1:0];
@@ -126,7 +129,7 @@ module fec_inner_syndrome
   always_comb begin
     for (int index = 0; index < 10; index++)
       for (int m = 0; m < 11; m++)
-        partial[index][m] = ^(chunk & WEIGHTS[index][m]);
+        partial[index][m] = ^(chunk & WEIGHTS[(11 * index + m) * P +: P]);
   end
 
   fec_clock_gate u_accumulator_gate (
@@ -141,7 +144,7 @@ module fec_inner_syndrome
       if (chunk_first)
         syndromes[index] <= partial[index];
       else
-        syndromes[index] <= gf11_apply(syndromes[index], STEPS[index]) ^ partial[index];
+        syndromes[index] <= gf11_apply(syndromes[index], STEPS[index * MATRIX_BITS +: MATRIX_BITS]) ^ partial[index];
     end
   end
 

@@ -132,7 +132,11 @@ module fec_slice_flip_queue (
       case (state)
         IDLE:         if (read_request && read_grant) state <= READ_ISSUED;
         READ_ISSUED:  state <= READING;
-        READING:      state <= write_grant ? WRITE_ISSUED : WAITING;
+        READING:
+          if (write_grant)
+            state <= WRITE_ISSUED;
+          else
+            state <= WAITING;
         WAITING:      if (write_grant) state <= WRITE_ISSUED;
         WRITE_ISSUED: state <= IDLE;
         default:      state <= IDLE;

@@ -45,10 +45,12 @@ module fec_slice_stats (
   logic [1:0][1:0][6:0] half;
 
   always_ff @(posedge clk) begin
-    for (int kind = 0; kind < 2; kind++)
-      for (int h = 0; h < 2; h++)
-        half[kind][h] <= 7'(partial[kind][4 * h]) + 7'(partial[kind][4 * h + 1]) +
-                         7'(partial[kind][4 * h + 2]) + 7'(partial[kind][4 * h + 3]);
+    for (int h = 0; h < 2; h++) begin
+      half[0][h] <= 7'(partial[0][4 * h]) + 7'(partial[0][4 * h + 1]) +
+                    7'(partial[0][4 * h + 2]) + 7'(partial[0][4 * h + 3]);
+      half[1][h] <= 7'(partial[1][4 * h]) + 7'(partial[1][4 * h + 1]) +
+                    7'(partial[1][4 * h + 2]) + 7'(partial[1][4 * h + 3]);
+    end
   end
 
   // THIRD STAGE: TOTALS

@@ -6,6 +6,12 @@ synth = "build/flow/fec_outer/results/asap7/fec_outer/base/1_2_yosys.v"
 odb = "build/flow/fec_outer/results/asap7/fec_outer/base/6_final.odb"
 gds = "build/flow/fec_outer/results/asap7/fec_outer/base/6_final.gds"
 
+# MACROS
+# The SRAMs sit in the slices, which the bench simulates around fec_outer.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
 # MODES
 [[mode]]
 name = "func"

@@ -1,15 +1,17 @@
-# SRAM TIERS
+# SRAM PLACEMENT
 # SRAMs are never turned, since the fins and gates of a FinFET process run one
 # way across the die. Unturned, the 84 um pin edge runs north to south, on the
-# west side in R0 and on the east side in MY. Four SRAMs stand along the south
-# edge in two pairs, each facing a shared logic strip that runs north into the
-# engine. The fifth stands above the west pair and faces the engine.
+# west side in MX and on the east side in R180. Both put the read data pins at
+# the north end of the edge, nearest the engine. Four SRAMs stand along the
+# south edge in two pairs, each facing a shared logic strip that runs north
+# into the engine.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
 set row_height 0.270
 set site_width 0.054
 
@@ -27,7 +29,6 @@ if {[llength $srams] != 5} {
 set sram_width 16.72
 set sram_height 84.0        ;# pin edge
 set back_gap 1.08           ;# between the backs of the two pairs
-set tier_gap 1.08           ;# between the west pair and the fifth SRAM
 set halo 2.16
 
 # The two strips share what the four SRAMs and the back gap leave.
@@ -40,15 +41,19 @@ set lefts [list $core_left \
     [expr {$core_left + $sram_width + $strip}] \
     [expr {$core_left + 2 * $sram_width + $strip + $back_gap}] \
     [expr {$core_right - $sram_width}]]
-foreach inst [lrange $srams 0 3] orient {MY R0 MY R0} x $lefts {
+foreach inst [lrange $srams 0 3] orient {R180 MX R180 MX} x $lefts {
     set x [expr {$core_left + floor(($x - $core_left) / $site_width) * $site_width}]
     place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation $orient
     $inst setPlacementStatus FIRM
 }
 
-set tier_bottom [expr {$core_bottom + ceil(($sram_height + $tier_gap) / $row_height) * $row_height}]
+# The fifth stands in the north-east corner with its pins facing the engine.
+# Above the pairs it would crowd the mouths of the strips, where every SRAM
+# signal turns into the engine.
+set x [expr {$core_left + floor(($core_right - $sram_width - $core_left) / $site_width) * $site_width}]
+set y [expr {$core_bottom + floor(($core_top - $sram_height - $core_bottom) / $row_height) * $row_height}]
 set fifth [lindex $srams 4]
-place_macro -macro_name [$fifth getName] -location [list $core_left $tier_bottom] -orientation MY
+place_macro -macro_name [$fifth getName] -location [list $x $y] -orientation MX
 $fifth setPlacementStatus FIRM
 
 # KEEP-OUTS

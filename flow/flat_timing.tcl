@@ -1,0 +1,208 @@
+set root [file dirname [file dirname [file normalize [info script]]]]
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set stage 6_final
+if {[info exists ::env(FLAT_STAGE)] && $::env(FLAT_STAGE) ne ""} {
+    set stage $::env(FLAT_STAGE)
+}
+set checks timing
+if {[info exists ::env(FLAT_CHECKS)] && $::env(FLAT_CHECKS) ne ""} {
+    set checks $::env(FLAT_CHECKS)
+}
+if {$corner ni {slow fast} || [llength $checks] == 0 ||
+    [llength [lsearch -all -not -regexp $checks {^(timing|skew)$}]] > 0} {
+    error "flat timing: FLAT_CORNER must be slow or fast and FLAT_CHECKS hold timing, skew or both"
+}
+set out $root/build/checks/flat
+file mkdir $out
+file delete $out/$mode.$corner.txt $out/$mode.$corner.paths $out/$mode.$corner.unannotated
+set failures {}
+
+# LIBRARIES
+foreach lib $::env(FLAT_LIBS) {
+    read_liberty $lib
+}
+if {abs([sta::unit_scale time] / 1e-12 - 1.0) > 1e-6} {
+    error "flat timing: the Liberty time unit is not 1 ps, but the figures below are read as ps"
+}
+
+# NETLISTS
+# Before the final stage there is no 6_final.v, so development runs read
+# netlists written from that stage's database.
+set levels {fec_slice fec_outer fec_top}
+foreach level $levels {
+    if {$stage eq "6_final"} {
+        set netlist $root/build/flow/$level/results/asap7/$level/base/6_final.v
+    } else {
+        set netlist $root/build/checks/netlists/$level.$stage.v
+    }
+    if {![file exists $netlist]} {
+        error "flat timing: no netlist $netlist"
+    }
+    read_verilog $netlist
+}
+link_design fec_top
+
+# Any module left without a Liberty cell or a netlist becomes a black box and
+# drops out of timing, so only the physical-only cells may stay unresolved.
+set unresolved {}
+set leaves [sta::leaf_instance_iterator]
+while {[$leaves has_next]} {
+    set inst [$leaves next]
+    if {[[$inst cell] liberty_cell] eq "NULL"} {
+        set name [get_name [$inst cell]]
+        if {![string match TAPCELL_* $name] && ![string match FILLER* $name] && ![string match DECAP* $name]} {
+            dict incr unresolved $name
+        }
+    }
+}
+$leaves finish
+if {[dict size $unresolved] > 0} {
+    error "flat timing: cells without a Liberty view or netlist: $unresolved"
+}
+
+# PARTITION INSTANCES
+set partitions {}
+set children [[sta::top_instance] child_iterator]
+while {[$children has_next]} {
+    set child [$children next]
+    set cell_name [get_name [$child cell]]
+    if {$cell_name in {fec_slice fec_outer}} {
+        dict set partitions [get_name $child] $cell_name
+    }
+}
+$children finish
+set slice_count [llength [lsearch -all [dict values $partitions] fec_slice]]
+set outer_count [llength [lsearch -all [dict values $partitions] fec_outer]]
+if {$slice_count != 4 || $outer_count != 1} {
+    error "flat timing: found $slice_count fec_slice and $outer_count fec_outer instances, expected 4 and 1"
+}
+
+# PARASITICS
+# Only a development run may go without SPEF, and its summary says so.
+set spef_files {}
+set parasitics "SPEF of every level"
+if {[info exists ::env(FLAT_SPEF)] && $::env(FLAT_SPEF) eq "none"} {
+    set parasitics "none (development run, wires not timed)"
+} else {
+    lappend spef_files "" $root/build/flow/fec_top/results/asap7/fec_top/base/6_final.spef
+    dict for {instance level} $partitions {
+        lappend spef_files $instance $root/build/flow/$level/results/asap7/$level/base/6_final.spef
+    }
+}
+proc read_parasitics {spef_files} {
+    foreach {instance spef} $spef_files {
+        if {![file exists $spef]} {
+            error "flat timing: no parasitics $spef"
+        }
+        if {$instance eq ""} {
+            read_spef $spef
+        } else {
+            read_spef -path $instance $spef
+        }
+    }
+}
+read_parasitics $spef_files
+
+# CONSTRAINTS
+# The tree exists from clock tree synthesis (stage 4) on. With it, the SDC
+# takes the port budgets from the propagated arrivals, as the flow does after
+# the tree.
+set tree [expr {[string index $stage 0] >= 4}]
+if {[info exists ::env(FLAT_TREE)] && $::env(FLAT_TREE) ne ""} {
+    set tree $::env(FLAT_TREE)
+}
+set ::clock_tree_built $tree
+set ::env(SIGNOFF_MODE) $mode
+source $root/constraints/fec_top.sdc
+if {$tree} {
+    set_propagated_clock [all_clocks]
+}
+
+# The top's SDC has no SRAM of its own. Flat, the slices' SRAMs get the 10%
+# derate of their own SDC, because their Liberty view is typical only.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# A load set after the SPEF is timed wrongly until the SPEF is read again.
+read_parasitics $spef_files
+
+# A wrong instance path leaves a partition's nets without parasitics, and
+# their wires then take no time at all.
+if {[llength $spef_files] > 0} {
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set text [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] ||
+        ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+        error "flat timing: can't read the parasitic annotation report: $text"
+    }
+    if {$unannotated + $partial > 0} {
+        lappend failures "$unannotated drivers without parasitics and $partial partly without, listed in $mode.$corner.unannotated"
+        sta::redirect_file_begin $out/$mode.$corner.unannotated
+        report_parasitic_annotation -report_unannotated
+        sta::redirect_file_end
+        puts "FAIL [lindex $failures end]"
+    }
+}
+
+# SLACK
+# Path ends live only until the next search, so their fields are read at once.
+proc worst {side} {
+    set found {}
+    foreach path_end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path_end slack]
+        if {[dict size $found] > 0 && $slack >= [dict get $found slack]} continue
+        set clock [get_property $path_end endpoint_clock]
+        set found [dict create slack $slack \
+            start [get_full_name [get_property $path_end startpoint]] \
+            end [get_full_name [get_property $path_end endpoint]] \
+            clock [expr {$clock eq "NULL" ? "no clock" : [get_property $clock full_name]}]]
+    }
+    return $found
+}
+
+if {"timing" in $checks} {
+    set summary [list "flat timing of fec_top, mode $mode, corner $corner" \
+        "netlists $stage, parasitics: $parasitics, clocks [expr {$tree ? "propagated" : "ideal"}]"]
+    foreach side {max min} check {setup hold} {
+        set found [worst $side]
+        if {[dict size $found] == 0} {
+            lappend failures "$check: no constrained path"
+            continue
+        }
+        set slack [dict get $found slack]
+        set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+        set violations [sta::endpoint_violation_count $side]
+        lappend summary [format "%-5s WNS %8.1f ps  TNS %10.1f ps  violating endpoints %d" $check $slack $tns $violations]
+        lappend summary "      worst path [dict get $found start] -> [dict get $found end] ([dict get $found clock])"
+        if {$slack < 0} {
+            lappend failures [format "%s slack %.1f ps at %s" $check $slack [dict get $found end]]
+        }
+    }
+    foreach failure $failures {
+        lappend summary "FAIL $failure"
+    }
+    if {[llength $failures] == 0} {
+        lappend summary PASS
+    }
+    set file [open $out/$mode.$corner.txt w]
+    puts $file [join $summary \n]
+    close $file
+    puts [join $summary \n]
+
+    sta::redirect_file_begin $out/$mode.$corner.paths
+    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+    report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1
+    sta::redirect_file_end
+}
+
+# SKEW ACROSS LEVELS
+if {"skew" in $checks} {
+    source $root/flow/check_skew.tcl
+}
+
+# RESULT
+if {[llength $failures] > 0} {
+    exit 1
+}
