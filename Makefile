@@ -244,7 +244,10 @@ flat_sessions = mkdir -p build/checks/flat; status=0; \
 	else echo "$(2) $$mode $$corner: PASS"; fi; \
 	done; done; exit $$status
 
+# Utilization is judged on the placed databases, the rest on CHECK_STAGE.
 check-targets:
+	STAGE=3_3_place_gp timeout 600 openroad -no_splash -exit -threads 1 flow/check_floorplan.tcl; \
+	code=$$?; if [ $$code -eq 124 ]; then echo "check-targets: timed out"; fi; [ $$code -eq 0 ] || exit $$code; \
 	STAGE=$(CHECK_STAGE) timeout 600 openroad -no_splash -exit -threads 1 flow/check_floorplan.tcl; \
 	code=$$?; if [ $$code -eq 124 ]; then echo "check-targets: timed out"; fi; exit $$code
 

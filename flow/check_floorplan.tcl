@@ -12,8 +12,11 @@ if {[info exists ::env(FLOW_BUILD)] && $::env(FLOW_BUILD) ne ""} {
     set build [file normalize $::env(FLOW_BUILD)]
 }
 
+# Utilization is planned on the placed scan netlist. Tree and hold buffers add
+# to it later, so a later stage only reports it.
 set target_utilization 56.0
 set utilization_tolerance 1.5
+set judge_utilization [string match 3_* $stage]
 set ratios {fec_slice 0.5 fec_outer 1.0 fec_top 1.5}
 set slice_pin_span 64.0
 set max_channel 12.0
@@ -173,7 +176,7 @@ foreach level $levels {
         }
     }
     set utilization [expr {100.0 * $area / $core_area}]
-    if {$level ne "fec_top" && abs($utilization - $target_utilization) > $utilization_tolerance} {
+    if {$level ne "fec_top" && $judge_utilization && abs($utilization - $target_utilization) > $utilization_tolerance} {
         miss $level [format "utilization %.1f%%, planned %.0f%%" $utilization $target_utilization]
     }
 

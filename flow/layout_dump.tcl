@@ -1,5 +1,5 @@
 # Writes the die, the macros and every standard cell of a database as boxes,
-# for flow/layout_image.py.
+# for flow/layout_image.py. Fill and decap cells are left out.
 read_db $::env(LAYOUT_ODB)
 set block [ord::get_db_block]
 set out [open $::env(LAYOUT_BOXES) w]
@@ -8,6 +8,7 @@ puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$block getDefUni
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
   set box [$inst getBBox]
   if {[$master isBlock]} {
     set kind macro

@@ -34,6 +34,19 @@ module fec_crossbar (
   output logic             uncorrectable
 );
 
+  // CHECK ARMING
+  // The checks wait for eight cycles of reset, so that no state from before
+  // the first reset is judged. Synthesis removes the counter with the checks.
+  logic [3:0] checks_reset = 4'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!live && checks_reset != 4'd8)
+      checks_reset <= checks_reset + 4'd1;
+  end
+
+  assign checks_armed = checks_reset == 4'd8;
+
   // READS
   logic [3:0]      next_read;
   logic [3:0]      read_en;
@@ -159,7 +172,7 @@ module fec_crossbar (
     end
 
     always_ff @(posedge clk) begin
-      if (live) begin
+      if (checks_armed && live) begin
         assert (!(xb_en[s] && !xb_flip[s] && xb_sram[s] == pass_sram && (busy[s] || started != 3'd0)));
         assert (!(read_en[s] && pick_hit[s]));
       end

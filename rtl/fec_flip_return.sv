@@ -25,6 +25,19 @@ module fec_flip_return (
   output logic        uncorrectable
 );
 
+  // CHECK ARMING
+  // The checks wait for eight cycles of reset, so that no state from before
+  // the first reset is judged. Synthesis removes the counter with the checks.
+  logic [3:0] checks_reset = 4'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!live && checks_reset != 4'd8)
+      checks_reset <= checks_reset + 4'd1;
+  end
+
+  assign checks_armed = checks_reset == 4'd8;
+
   localparam int CODEWORDS = 32;
   localparam int WINDOW = 31;
   localparam int CREDITS = 3;
@@ -233,7 +246,7 @@ module fec_flip_return (
     assign credited[s] = credit_free != '0;
 
     always_ff @(posedge clk) begin
-      if (live)
+      if (checks_armed && live)
         assert (!(push && !queue_pop[s] && count == (POINTER_BITS+1)'(QUEUE_DEPTH)));
     end
   end
@@ -277,7 +290,7 @@ module fec_flip_return (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (live) begin
+    if (checks_armed && live) begin
       assert (!(in_flip && record_count == 2'd0));
       assert (!(pass_go && record_count == 2'd2));
     end

@@ -19,6 +19,19 @@ module fec_inner_bm
   output logic [2:0]        sram
 );
 
+  // CHECK ARMING
+  // The checks wait for eight cycles of reset, so that no state from before
+  // the first reset is judged. Synthesis removes the counter with the checks.
+  logic [3:0] checks_reset = 4'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && checks_reset != 4'd8)
+      checks_reset <= checks_reset + 4'd1;
+  end
+
+  assign checks_armed = checks_reset == 4'd8;
+
   localparam int T = 10;
 
   // SYNDROME LINE
@@ -206,7 +219,7 @@ module fec_inner_bm
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (checks_armed && rst_n)
       idle_at_start: assert (!(start && busy));
   end
 

@@ -38,6 +38,19 @@ module fec_inner_corrector #(
   output logic         codeword_done
 );
 
+  // CHECK ARMING
+  // The checks wait for eight cycles of reset, so that no state from before
+  // the first reset is judged. Synthesis removes the counter with the checks.
+  logic [3:0] checks_reset = 4'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && checks_reset != 4'd8)
+      checks_reset <= checks_reset + 4'd1;
+  end
+
+  assign checks_armed = checks_reset == 4'd8;
+
   localparam int ENTRIES = 10;
   localparam int SEGMENTS = 128 / P;
   function automatic int index_bits(input int count);
@@ -346,7 +359,7 @@ module fec_inner_corrector #(
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       one_session: assert (!(start_apply && applying));
       bank_free: assert (!(chunk_valid && chunk_first && applying && chunk_bank == apply_bank));
       rows_apart: assert (!(slot_state[0] != FREE && slot_state[1] != FREE && slot_row[0] == slot_row[1]));

@@ -16,6 +16,19 @@ module fec_outer_bm (
   output logic [4:0]                    solve_tag
 );
 
+  // CHECK ARMING
+  // The checks wait for eight cycles of reset, so that no state from before
+  // the first reset is judged. Synthesis removes the counter with the checks.
+  logic [3:0] checks_reset = 4'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && checks_reset != 4'd8)
+      checks_reset <= checks_reset + 4'd1;
+  end
+
+  assign checks_armed = checks_reset == 4'd8;
+
   import fec_gf12_pkg::*;
 
   // CONTROL
@@ -138,7 +151,7 @@ module fec_outer_bm (
 
   // Locator degree never exceeds L
   always_ff @(posedge clk) begin
-    if (busy && !update_phase) begin
+    if (checks_armed && busy && !update_phase) begin
       assert (degree >= 3'd1 || lambda[1] == '0);
       assert (degree >= 3'd2 || lambda[2] == '0);
       assert (degree >= 3'd3 || lambda[3] == '0);

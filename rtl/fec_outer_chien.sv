@@ -18,6 +18,19 @@ module fec_outer_chien (
   output logic [4:0]                    word_tag
 );
 
+  // CHECK ARMING
+  // The checks wait for eight cycles of reset, so that no state from before
+  // the first reset is judged. Synthesis removes the counter with the checks.
+  logic [3:0] checks_reset = 4'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && checks_reset != 4'd8)
+      checks_reset <= checks_reset + 4'd1;
+  end
+
+  assign checks_armed = checks_reset == 4'd8;
+
   import fec_gf12_pkg::*;
 
   localparam int unsigned BEATS  = 31;
@@ -158,7 +171,7 @@ module fec_outer_chien (
 
   // A new locator arrives only after the previous search has left the master
   always_ff @(posedge clk) begin
-    if (load)
+    if (checks_armed && load)
       assert (!master_active || master_beat == 5'(BEATS - 1));
   end
 

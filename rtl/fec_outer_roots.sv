@@ -19,6 +19,19 @@ module fec_outer_roots (
   output logic [4:0]    emit_tag
 );
 
+  // CHECK ARMING
+  // The checks wait for eight cycles of reset, so that no state from before
+  // the first reset is judged. Synthesis removes the counter with the checks.
+  logic [3:0] checks_reset = 4'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && checks_reset != 4'd8)
+      checks_reset <= checks_reset + 4'd1;
+  end
+
+  assign checks_armed = checks_reset == 4'd8;
+
   localparam int unsigned GROUPS = 8;
   localparam int unsigned WIDTH  = 16;
 
@@ -242,9 +255,9 @@ module fec_outer_roots (
 
   // Checks
   always_ff @(posedge clk) begin
-    if (group_valid)
+    if (checks_armed && group_valid)
       assert (total_count <= 3'd3);
-    if (group_last)
+    if (checks_armed && group_last)
       assert (!result_pending || emit_done);
   end
 

@@ -15,6 +15,19 @@ module fec_outer_syndrome (
   output fec_gf12_pkg::gf12_t      syn_s5
 );
 
+  // CHECK ARMING
+  // The checks wait for eight cycles of reset, so that no state from before
+  // the first reset is judged. Synthesis removes the counter with the checks.
+  logic [3:0] checks_reset = 4'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && checks_reset != 4'd8)
+      checks_reset <= checks_reset + 4'd1;
+  end
+
+  assign checks_armed = checks_reset == 4'd8;
+
   import fec_gf12_pkg::*;
 
   localparam int unsigned BEATS = 31;
@@ -123,7 +136,7 @@ module fec_outer_syndrome (
 
   // A codeword is 31 consecutive beats
   always_ff @(posedge clk) begin
-    if (rst_n && in_word)
+    if (checks_armed && rst_n && in_word)
       assert (beat_valid);
   end
 

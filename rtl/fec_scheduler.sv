@@ -19,6 +19,19 @@ module fec_scheduler #(
   output logic [2:0] tx_sram
 );
 
+  // CHECK ARMING
+  // The checks wait for eight cycles of reset, so that no state from before
+  // the first reset is judged. Synthesis removes the counter with the checks.
+  logic [3:0] checks_reset = 4'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!live && checks_reset != 4'd8)
+      checks_reset <= checks_reset + 4'd1;
+  end
+
+  assign checks_armed = checks_reset == 4'd8;
+
   localparam int SLOT_CYCLES = 1088;
   localparam int SRAM_COUNT = 5;
   localparam int LAND_CYCLES = 2;
@@ -153,7 +166,7 @@ module fec_scheduler #(
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (live) begin
+    if (checks_armed && live) begin
       assert (!(age_valid[1] && age_valid[3]) && !(age_valid[3] && age_valid[5]) && !(age_valid[1] && age_valid[5]));
       assert (!(start && (age_valid[1] || age_valid[3])));
       assert (!(pending == 2'd3 && landed));

@@ -474,6 +474,19 @@ module fec_slice #(
                ({64{xb_return_sel[2]}} & {56'd0, xb_bus[67:64], xb_bus[3:0]});
   end
 
+  // CHECK ARMING
+  // The checks wait for eight cycles of reset, so that no state from before
+  // the first reset is judged. Synthesis removes the counter with the checks.
+  logic [3:0] checks_reset = 4'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_sync && checks_reset != 4'd8)
+      checks_reset <= checks_reset + 4'd1;
+  end
+
+  assign checks_armed = checks_reset == 4'd8;
+
   // CHECKS
   logic [3:0] queued_match;
 
@@ -485,7 +498,7 @@ module fec_slice #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset_sync) begin
+    if (checks_armed && reset_sync) begin
       row_free_of_queued_flips: assert (!(syndrome_issue && queued_match != '0));
       one_pass_reading: assert (!(pass_start_in && pass_reading && pass_cycle != 10'd1023));
       rows_split_evenly: assert (128 % P == 0);

@@ -31,6 +31,19 @@ module fec_slice_flip_queue (
   output logic [3:0][7:0] entry_row
 );
 
+  // CHECK ARMING
+  // The checks wait for eight cycles of reset, so that no state from before
+  // the first reset is judged. Synthesis removes the counter with the checks.
+  logic [3:0] checks_reset = 4'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && checks_reset != 4'd8)
+      checks_reset <= checks_reset + 4'd1;
+  end
+
+  assign checks_armed = checks_reset == 4'd8;
+
   localparam int DEPTH = 4;
 
   // ENTRIES
@@ -157,7 +170,7 @@ module fec_slice_flip_queue (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (checks_armed && rst_n)
       no_overflow: assert (!(push && count == 3'(DEPTH) && !pop));
   end
 

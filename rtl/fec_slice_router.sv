@@ -51,6 +51,19 @@ module fec_slice_router (
   input  logic [2:0]   flip_holding_sram
 );
 
+  // CHECK ARMING
+  // The checks wait for eight cycles of reset, so that no state from before
+  // the first reset is judged. Synthesis removes the counter with the checks.
+  logic [3:0] checks_reset = 4'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && checks_reset != 4'd8)
+      checks_reset <= checks_reset + 4'd1;
+  end
+
+  assign checks_armed = checks_reset == 4'd8;
+
   localparam int SRAMS = 5;
 
   function automatic logic [SRAMS-1:0] select(input logic enable, input logic [2:0] number);
@@ -208,7 +221,7 @@ module fec_slice_router (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       for (int m = 0; m < SRAMS; m++) begin
         assert (32'(rd_next[m]) + 32'(xb_next[m]) + 32'(syndrome_next[m]) <= 1);
         assert (!(wr_hit[m] && access_enable[m]));

@@ -14,6 +14,19 @@ module fec_slice_stats (
   output logic [3:0]   stat_zeros
 );
 
+  // CHECK ARMING
+  // The checks wait for eight cycles of reset, so that no state from before
+  // the first reset is judged. Synthesis removes the counter with the checks.
+  logic [3:0] checks_reset = 4'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && checks_reset != 4'd8)
+      checks_reset <= checks_reset + 4'd1;
+  end
+
+  assign checks_armed = checks_reset == 4'd8;
+
   function automatic logic [4:0] ones_in_16(input logic [15:0] bits);
     logic [4:0] count;
 
@@ -74,7 +87,7 @@ module fec_slice_stats (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (checks_armed && rst_n)
       one_write_counted: assert (!(inner_write && flip_write));
   end
 

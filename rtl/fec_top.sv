@@ -386,6 +386,19 @@ module fec_top (
   // The flow stitches the top's own registers into chains 4 and 5.
   assign scan_out[5] = 1'b0;
 
+  // CHECK ARMING
+  // The checks wait for eight cycles of reset, so that no state from before
+  // the first reset is judged. Synthesis removes the counter with the checks.
+  logic [3:0] checks_reset = 4'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!live && checks_reset != 4'd8)
+      checks_reset <= checks_reset + 4'd1;
+  end
+
+  assign checks_armed = checks_reset == 4'd8;
+
   // CHECKS
   // Every flip of a frame must be on the slice ports FLIP_SETTLE cycles
   // before the send of that frame starts, which covers the slice edge and its
@@ -431,7 +444,7 @@ module fec_top (
   end
 
   always_ff @(posedge clk) begin
-    if (live) begin
+    if (checks_armed && live) begin
       assert (!(tx_go && flip_age[tx_sram] != 5'(FLIP_SETTLE)));
       assert (!(sending && flip_hit[send_sram]));
     end

@@ -18,6 +18,19 @@ module fec_tx_framer (
   output logic              tx_sof
 );
 
+  // CHECK ARMING
+  // The checks wait for eight cycles of reset, so that no state from before
+  // the first reset is judged. Synthesis removes the counter with the checks.
+  logic [3:0] checks_reset = 4'd0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!live && checks_reset != 4'd8)
+      checks_reset <= checks_reset + 4'd1;
+  end
+
+  assign checks_armed = checks_reset == 4'd8;
+
   localparam int FRAME_WORDS = 3264;
   localparam int FRAME_CODEWORDS = 64;
   localparam int ROWS = 16;
@@ -188,7 +201,7 @@ module fec_tx_framer (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (live) begin
+    if (checks_armed && live) begin
       assert (!(row_valid && hold_bytes >= 6'd5));
       assert (!(word != 12'd0 && !word_ready));
     end
