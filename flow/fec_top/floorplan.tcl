@@ -27,20 +27,44 @@ if {[llength $slices] != 4 || $outer eq ""} {
     utl::error FLW 921 "Expected 4 fec_slice and 1 fec_outer instances."
 }
 
+# TRACK ALIGNMENT
+# A partition's pins lie on its own M4, M5 and M6 tracks, so each partition is
+# placed where those tracks fall on the top's: x on the 48 nm M5 pitch (offset
+# by half a pitch when mirrored) and on the site grid, and y on 192 nm, the
+# common pitch of M4 and M6. Each position is taken at or before the planned
+# one, so no channel grows.
+set m5_pitch 48
+set site 54
+proc aligned_x {x mirrored} {
+    upvar dbu dbu m5_pitch m5_pitch site site
+    set target [expr {int(round($x * $dbu))}]
+    set residue [expr {$mirrored ? $m5_pitch / 2 : 0}]
+    for {set candidate [expr {($target / $site) * $site}]} {$candidate > 0} {incr candidate -$site} {
+        if {$candidate % $m5_pitch == $residue} {
+            return [expr {$candidate / double($dbu)}]
+        }
+    }
+    utl::error FLW 922 "No aligned position at or before $x um."
+}
+proc aligned_y {y} {
+    upvar dbu dbu
+    return [expr {(int(round($y * $dbu)) / 192) * 192 / double($dbu)}]
+}
+
 set slice_master [[lindex $slices 0] getMaster]
 set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
-set x $core_left
-set y $core_bottom
+set x [expr {$core_left + 0.432}]
+set y [aligned_y [expr {$core_bottom + 0.192}]]
 foreach slice $slices orient {R0 R0 MY MY} {
+    set x [aligned_x $x [expr {$orient eq "MY"}]]
     place_macro -macro_name [$slice getName] -location [list $x $y] -orientation $orient -exact
     $slice setPlacementStatus FIRM
     set x [expr {$x + $slice_width + $channel}]
 }
 
 set outer_width [expr {[[$outer getMaster] getWidth] / double($dbu)}]
-set x [expr {($core_left + $core_right - $outer_width) / 2.0}]
-set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
-set y [expr {$core_bottom + $slice_height + $channel}]
+set x [aligned_x [expr {($core_left + $core_right - $outer_width) / 2.0}] 0]
+set y [aligned_y [expr {$y + $slice_height + $channel}]]
 place_macro -macro_name [$outer getName] -location [list $x $y] -orientation R0 -exact
 $outer setPlacementStatus FIRM

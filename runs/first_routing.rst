@@ -1,0 +1,122 @@
+First routing pass
+==================
+
+The first pass took every level from its placed database through scan
+stitching, the clock tree, global and detailed routing, fill, the GDS and a
+full ``signoff run``. The RTL of the partitions' databases is that of commit
+``49713e0``; the later commits change only the checks inside the RTL (see
+"RTL behind the databases" below).
+
+fec_outer
+---------
+
+The first routed ``fec_outer`` (R1) met timing everywhere at once, and its
+first sign-off failed only on items that did not concern the layout: the bench
+could not build without the SRAM model (the slices are simulated around
+``fec_outer``), and gate-level simulation stopped on an RTL check in
+``fec_scheduler`` that fired from the random start before the first reset.
+With the ``[[macro]]`` entry and the checks armed after eight cycles of reset,
+the third run passed.
+
+::
+
+    PASS  slack        30 of 30 items passed
+    PASS  drc          3 of 3 items passed
+            note: 8765 markers lie in 11 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS fec_outer: 26 passed
+
+Worst setup path at SS (func), an input port into its edge register, with the
+hold buffers that the flow added for the fast corner on the same path::
+
+    Startpoint: cw_data[89] (input port clocked by clk)
+    Endpoint: cw_data_q[89]$_DFF_P_
+                              0.6044    0.8392 v input external delay
+         1    2.3454    0.0198    0.0362    0.8785 v hold1887/Y (BUFx2_ASAP7_75t_R)
+         1    1.8965    0.0174    0.0366    0.9150 v hold1396/Y (BUFx2_ASAP7_75t_R)
+         1    1.8509    0.0142    0.0274    0.9425 v input117/Y (BUFx2_ASAP7_75t_L)
+         1    1.3363    0.0143    0.0324    0.9749 v hold1397/Y (BUFx2_ASAP7_75t_R)
+                                        0.1040   slack (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``fec_outer``, run R1
+   * - setup slack, SS, func
+     - +104.0 ps
+   * - hold slack, FF, func and shift
+     - +8.0 ps
+   * - clock latency, skew, port skew (SS)
+     - 217.9 ps, 28.2 ps, 14.4 ps
+   * - placed cells, utilization (final)
+     - 19,777, 58.1% (56.3% at global placement)
+   * - hold buffers (tree, global route)
+     - 642, 20
+   * - power, IR drop
+     - 5.43 mW, 0.22% (1.5 mV)
+   * - router, DRC and LVS faults
+     - 0, 0, 0
+   * - detailed routing
+     - 37.5 minutes on four threads
+
+fec_slice
+---------
+
+R16 turned the SRAMs upright, so the slice floorplan was laid anew: four SRAMs
+along the south edge in two pairs, each facing a logic strip that runs north
+into the engine, and the fifth SRAM elsewhere. Two floorplans failed global
+routing before one passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - fifth SRAM
+     - pairs
+     - placement overflow estimate
+     - global route
+   * - R2
+     - above the west pair, pins east
+     - MY and R0
+     - not kept
+     - failed (GRT-0116), 675 overflows, on M5 (322), M6 (152), M3 (135)
+   * - R3
+     - above the middle pair, pins west
+     - MY and R0
+     - 8.9% of tiles
+     - stopped: after five rounds 5,660 overflows against R2's 1,409
+   * - R4
+     - north-east corner, pins west
+     - R180 and MX (read data pins at the north end)
+     - 6.3% of tiles
+     - no overflow, 427,564 um of wire
+
+The overflow map of R2 and R3 (5 um bins of the congestion report) had its
+peak where the strips open into the engine, next to the fifth SRAM's pin edge:
+every SRAM signal turns north there, and the fifth SRAM's 270 pins escaped
+into the same area. R4 moved the fifth SRAM clear of the strips' mouths, and
+mirrored the pairs so that the read data, the widest group, leaves at the
+north end of each pin edge.
+
+Scan and the clock tree cost the slice many hold buffers: 6,800 after the
+tree and 761 more after global routing. The worst hold endpoints were SI pins
+(-87.5 ps before repair), between flops on different gated branches of the
+tree, since the chain is ordered by location and not by clock gate. Ordering
+each chain by gated branch is the next change to the scan stitching.
+
+RTL behind the databases
+------------------------
+
+Commit ``f3f1a28`` arms every RTL check after eight cycles of its module's own
+reset, because gate-level simulation from a random start fired them before the
+first reset. The counter that arms them feeds only the checks, which synthesis
+removes, so the logic is unchanged; ``signoff``'s equivalence check compares
+the partitions' netlists with the RTL of the commit it runs on. The partitions
+were not synthesized again for it, so a rebuild from ``f3f1a28`` gives a
+netlist equal in logic but not identical in cell names.
+
+Not checked in this pass
+------------------------
+
+- The trial ECO at 897.1 ps (R17) was not run.
