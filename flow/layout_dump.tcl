@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
   } else {
     set name [$inst getName]
     set kind [lindex [split $name "."] 0]
-    if {$kind eq $name} {
+    if {$kind eq $name || ![string match u_* $kind]} {
       set kind top
     }
   }

@@ -85,5 +85,6 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING AND FINISH
+export FASTROUTE_TCL = $(FLOW_DIR)/fec_top/fastroute.tcl
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/fec_top/final_rc.tcl
