@@ -69,6 +69,44 @@ foreach entry $::fec_sram_clocks {
 set ::clock_tree_built 1
 source $::env(FEC_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+
+# CLOCK BALANCE
+# At the top, the line clock's registers are clocked late by the partitions'
+# insertion delay, which the tree builder matches. The AXI clock has no
+# partition, so a chain of buffers at its port delays its whole tree by the
+# difference of the mean arrivals at the slow corner, and crossings between
+# the two clocks stay synchronous.
+if {[info exists ::env(FEC_BALANCE_CLOCK)]} {
+    lassign [split $::env(FEC_BALANCE_CLOCK) :] late_clock reference_clock
+    set gap [expr {[mean_clock_arrival $reference_clock slow] - [mean_clock_arrival $late_clock slow]}]
+    set stage_delay 17.0
+    set stages [expr {int(round($gap / $stage_delay))}]
+    set port [$block findBTerm $late_clock]
+    set port_net [$port getNet]
+    set loads [lsearch -all -inline -not -exact [$port_net getITerms] {}]
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set driver_net $port_net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set buffer [odb::dbInst_create $block $master "${late_clock}_balance_$stage"]
+        [$buffer findITerm A] connect $driver_net
+        set driver_net [odb::dbNet_create $block "${late_clock}_balance_$stage"]
+        $driver_net setSigType CLOCK
+        [$buffer findITerm Y] connect $driver_net
+        $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+        $buffer setPlacementStatus PLACED
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $driver_net
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set after [expr {[mean_clock_arrival $reference_clock slow] - [mean_clock_arrival $late_clock slow]}]
+    utl::info FLW 934 [format "%s delayed by %d buffers: %.1f ps behind %s before, %.1f ps after." \
+        $late_clock $stages $gap $reference_clock $after]
+}
+
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

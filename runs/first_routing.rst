@@ -105,16 +105,74 @@ tree and 761 more after global routing. The worst hold endpoints were SI pins
 tree, since the chain is ordered by location and not by clock gate. Ordering
 each chain by gated branch is the next change to the scan stitching.
 
+Detailed routing of R4 took 96 minutes on eight threads and ended with
+no violation (13,463 after the first pass, 2,309 and 1,824 after the next
+two). Its first sign-off passes timing (setup +2.7 ps at SS, hold +0.8 ps at
+FF, both modes), LVS, routing, power and the bench, and fails on three groups:
+
+::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 21 pins over; worst _50361_/B 0.3491 ns (at most 0.32)
+    FAIL  clocks       7 of 10 items passed
+            fail port_skew/func/SS/clk: 0.049701 ns (at most 0.04649), u_router.access_inner[0]$_DFF_P_/CLK at 0.3468, mean 0.2971
+            fail slew/func/TT: 67.552 ps (at most 60), u_router.access_inner[0]$_DFF_P_/CLK; 2 of 5598 pins over
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 1.7209 % (at most 1), 12 mV at clkbuf_leaf_94_clk_regs (32.454, 57.51)
+
+The slew misses are on long nets that placement buffered, and the flow's
+estimate missed them by up to 29 ps. The clock misses sit on the leaf that
+also clocks an SRAM, whose pin load slows that leaf. The drop peaks in the
+west strip, which carries the densest logic and is fed only by the M5 straps
+every 5.4 um. Each stands in ``signoff/pending`` with its next step.
+
+Worst setup path at SS, from an SRAM read into the crossbar register::
+
+    Startpoint: u_router.g_sram[1].u_sram.u_ram
+    Endpoint: xb_data[37]$_DFF_P_
+         1   26.8805    0.0786    0.0365    1.0977 ^ place3716/Y (BUFx5_ASAP7_75t_L)
+                        0.1438    0.0431    1.1409 ^ xb_data[37]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                            0.0027   slack (MET)
+
+fec_top
+-------
+
+The first top run (T1) was made on slice views from global placement, to see
+the top's routing early. Three things came out of it:
+
+- The slice view from placement carries the insertion delay of an unbuffered
+  clock net, several nanoseconds, and the tree builder matched it with long
+  chains of delay buffers at the top's own registers. Views from a built tree
+  (5_1_grt, then 6_final: 434 ps at SS) replace it.
+- The router found no access point for the partitions' clock pins, and warned
+  that every partition pin was off its tracks: the partitions stood half an M5
+  pitch off the top's track grid. The floorplan now places them on the tracks,
+  and the warnings are gone.
+- Global routing overflowed by a few tracks in 24 at the mouths of the 12 um
+  channel beside ``fec_outer`` (1,353 overflows in round 25, between x = 180
+  and 270 um, y = 200 and 240 um). The top now keeps 15% of each layer in
+  reserve instead of 25%. This run also held the delay chains above, so its
+  congestion is pessimistic.
+
+The second run (T2), on the routed views, stopped in the tree step: hold
+repair ran out of buffers (RSZ-0060) after 4,779, with the worst hold miss at
+-685 ps from ``axi_clk`` registers into ``clk`` registers. The tree builder
+had delayed the line clock's registers to match the partitions' insertion
+delay, and the AXI clock, which reaches no partition, stayed early. The tree
+step now delays the whole AXI tree by a chain of buffers at its port, sized
+from the difference of the two mean arrivals, and hold repair may add
+buffers up to 40% of the instances.
+
 RTL behind the databases
 ------------------------
 
 Commit ``f3f1a28`` arms every RTL check after eight cycles of its module's own
 reset, because gate-level simulation from a random start fired them before the
 first reset. The counter that arms them feeds only the checks, which synthesis
-removes, so the logic is unchanged; ``signoff``'s equivalence check compares
-the partitions' netlists with the RTL of the commit it runs on. The partitions
-were not synthesized again for it, so a rebuild from ``f3f1a28`` gives a
-netlist equal in logic but not identical in cell names.
+removes, so the logic is unchanged, and ``signoff``'s equivalence check
+passed on both partitions' netlists against the later RTL. The partitions were
+not synthesized again for it, so a rebuild from the later commits synthesizes
+slightly different RTL text and can map it to other cells.
 
 Not checked in this pass
 ------------------------

@@ -5,8 +5,9 @@ One row per run that decided something. Slack in ps at the slow corner
 (SS, 0.63 V, 100 C) with the committed SDC, 5% derates and estimated
 parasitics; hold at the fast corner with ideal clocks, so hold is only
 indicative before the clock tree. Cells are placed instances without taps;
-area is standard-cell area next to SRAM area. No run has reached routing, so
-overflow and DRC are not yet measured.
+area is standard-cell area next to SRAM area. Routed runs (R) give sign-off's
+slack with extracted parasitics and propagated clocks: setup at SS and hold
+at FF.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +100,72 @@ overflow and DRC are not yet measured.
      - not run
      - 14,407
      - top cells, with the partitions' views
+   * - R1
+     - ``fec_outer``
+     - ``2121b6a`` (the outer's RTL files)
+     - routed, GDS, signed off
+     - +104.0
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 19,777
+     - 3,063
+   * - R2
+     - ``fec_slice``
+     - ``49713e0`` working tree
+     - global route failed
+     - not run
+     - not run
+     - not run
+     - 675
+     - not run
+     - not counted
+     - not counted
+   * - R3
+     - ``fec_slice``
+     - ``49713e0`` working tree
+     - global route stopped
+     - not run
+     - not run
+     - not run
+     - 5,660 after five rounds
+     - not run
+     - not counted
+     - not counted
+   * - R4
+     - ``fec_slice``
+     - ``49713e0``
+     - routed, GDS, sign-off fails on slew, clocks and IR drop
+     - +2.7
+     - 0
+     - +0.8
+     - 0
+     - 0 (router)
+     - not counted
+     - not counted
+   * - T1
+     - ``fec_top``
+     - ``f3f1a28``, early slice views
+     - global route stopped
+     - not run
+     - not run
+     - not run
+     - 1,353 in round 25, at the channel mouths beside ``fec_outer``
+     - not run
+     - not counted
+     - not counted
+   * - T2
+     - ``fec_top``
+     - ``67254ef``
+     - tree: hold repair stopped (RSZ-0060)
+     - not run
+     - not run
+     - -685 before repair
+     - not run
+     - not run
+     - not counted
+     - not counted
 
 Records
 -------
@@ -110,3 +177,6 @@ Records
   survivors.
 - ``latency_spacing.rst``: the schedule case that broke the latency bound, and
   its fix.
+- ``first_routing.rst``: scan, clock trees, routing and sign-off of every
+  level: ``fec_outer`` signed off, the slice floorplan after the SRAMs were
+  turned upright, and the top's first tree and route.

@@ -76,6 +76,7 @@ export SCAN_CHAINS = clk:u_outer/scan_out:scan_out[4] axi_clk:scan_in[5]:scan_ou
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export FEC_BALANCE_CLOCK = axi_clk:clk
 # The partitions' clock pins stand two M5 tracks from their neighbours, which
 # leaves no access point for a net with the tree's double-spacing rule, so the
 # top's tree is built without it.

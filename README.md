@@ -9,37 +9,61 @@ decoder-failure interrupt. It is built in ASAP7 with OpenROAD-flow-scripts as
 three levels: `fec_slice` (five 256x128 SRAMs, hardened once and placed four
 times), `fec_outer` and `fec_top`.
 
-![fec_top after global placement](runs/img/fec_top_placed.png)
+![fec_slice after routing](runs/img/fec_slice_routed.png)
 
-`fec_top` after global placement (run P5): the four slices along the south,
-`fec_outer` above them, and the top's logic in the band between, coloured by
-unit (rx framer at the west end, crossbar around `fec_outer`, tx framer at the
-east end, register file at the north edge).
+`fec_slice` after detailed routing (run R4): four SRAMs along the south edge
+in two pairs, each facing a logic strip that runs north, and the fifth in the
+north-east corner, with syndromes, Berlekamp-Massey and Chien search in the
+engine above, coloured by unit.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, constraints and the flow
-through global placement exist for every level; clock trees, routing, GDS and
-the full `signoff run` have not been run yet. Figures below come from commit
-`7d7420f` (the RTL, bench and flow of this revision); the runs are described
-in [runs/runs.rst](runs/runs.rst). RTL freeze has not been declared.
+The design is **not signed off**. `fec_outer` is signed off (`SIGNOFF PASS`,
+run R1). `fec_slice` is routed and has a GDS; its first full sign-off fails
+on slew, clock slew, port skew and IR drop (rows in `signoff/pending`). The
+top's first routed run was still running when these figures were taken, so it
+has no routed database, GDS or sign-off yet. The figures come from the runs
+named in the table, on commit `9c30c17` and its parents, and are described in
+[runs/runs.rst](runs/runs.rst) and
+[runs/first_routing.rst](runs/first_routing.rst).
+
+RTL freeze is declared at commit `f3f1a28`, with these outlines, which the
+56% utilization of each partition on its placed scan netlist sets. It is
+confirmed only once the trial ECO at 897.1 ps (R17 in the design review) has
+run on every routed level, which has not happened yet. A later RTL change
+needs a reason from a report, a review or a failing test.
+
+| level | die (um) | core (um) |
+|---|---|---|
+| `fec_slice` | 105.6 x 211.2 | 104.49 x 208.98 (0.54, 1.08 to 105.03, 210.06) |
+| `fec_outer` | 74.52 x 74.52 | 73.44 x 72.36 (0.54, 1.08 to 73.98, 73.44) |
+| `fec_top` | 462 x 308 | 459.81 x 305.64 (1.08, 1.08 to 460.89, 306.72) |
 
 | target | limit | measured | run |
 |---|---|---|---|
-| line clock | 929.8 ps (1.0755 GHz) | constraints at 929.8 ps from the first run | all |
+| line clock | 929.8 ps (1.0755 GHz) | constraints at 929.8 ps | all |
 | throughput (`bench_frame_cycles`) | at most 3,264 cycles | 3,264 | bench `workload` |
 | latency, first word in to last word out | at most 16,320 cycles | 15,211 in the bench; 16,315 worst case of the schedule | bench `workload`, `spacing` |
-| placed setup slack, SS, `fec_slice` | -46 ps or better | +72.1 ps, TNS 0 | P4 |
-| placed setup slack, SS, `fec_outer` | -46 ps or better | +195.3 ps, TNS 0 | P4 |
-| placed setup slack, SS, `fec_top` | -46 ps or better | +160.1 ps, TNS 0 | P5 |
-| hold at FF, ideal clocks, before hold repair | | -0.3, -0.6, +0.6 ps | P4, P5 |
-| utilization | 56% per partition | 55.7% slice, 56.2% outer | P4 |
-| outlines | slice 2:1, outer square, top 3:2 | 105.6 x 211.2, 74.52 x 74.52, 462 x 308 um | P4, P5 |
-| SLVT share | at most 15% at base | 0% at every level | P4, P5 |
-| cells at synthesis (P = 32) | about 22,000, 21,000, 10,000 | 30,886, 19,135, 13,937 | P4, P5 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | CI |
-| CI time | aim 20 minutes | 22 min 48 s on 15 cores | CI |
-| routing, sign-off timing with parasitics, IR drop, power, DRC, LVS | the specification's limits | not run | |
+| setup slack, SS, signed off | 0 or better | `fec_outer` +104.0 ps; `fec_slice` met (slack check passes) | R1, R4 |
+| hold slack, FF, signed off | 0 or better | `fec_outer` +8.0 ps; `fec_slice` met | R1, R4 |
+| global-route overflow | none | `fec_outer` 0; `fec_slice` 0 (R4; 675 in R2); `fec_top` overflow at the channel mouths beside `fec_outer` in the early run T1 | R1, R2, R4, T1 |
+| detailed-route, DRC and LVS faults | none | `fec_outer` 0, 0, 0; `fec_slice` 0 router faults, LVS passes | R1, R4 |
+| utilization on the placed scan netlist | 56% per partition | 55.8% slice, 56.3% outer (58.1% outer after routing) | R4, R1 |
+| outlines | slice 2:1, outer square, top 3:2 | as in the table above | all |
+| SRAM orientation | R0, R180, MX or MY only | R180 and MX | R4 |
+| SLVT share | at most 15% at base | 0% at placement; repair swaps a few cells | R1, R4 |
+| IR drop, partition share | at most 1% per rail | `fec_outer` 0.22%; `fec_slice` 1.72% VDD, 1.33% VSS | R1, R4 |
+| power on the workload | reported | `fec_outer` 5.43 mW | R1 |
+| mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (`fec_outer` run) | R1 |
+| coverage | 90% of lines and branches | 99.93% of lines, 98.72% of branches | CI |
+| CI time | 180 minutes at most | 35 minutes on a loaded 15-core machine | CI of `9c30c17` |
+
+The project's own checks: the four-state run in Icarus passes (5,510 cycles
+after reset, no unknown control output); the scan shift simulation passes on
+`fec_outer` (1 chain of 1,266 flops, routed netlist) and `fec_slice` (1 chain of
+5,598 flops, netlist after the tree); flat timing of the hierarchy, skew
+across the levels and the floorplan targets on the routed top have not run,
+since the top is not routed yet.
 
 ## Layout of the repository
 
@@ -49,7 +73,7 @@ in [runs/runs.rst](runs/runs.rst). RTL freeze has not been declared.
 | `model/` | the bit-exact reference model, its tests and the vector generator |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level testbench and simulation models of the kit's SRAM and clock gate |
-| `tests/cases/` | vectors written by `model/gen_cases.py`; `tests/unit/` holds unit benches of each partition |
+| `tests/` | `cases/`: vectors written by `model/gen_cases.py`; `unit/`: unit benches of each partition; `xcheck/`: the four-state simulation; `scan/`: the scan shift simulation |
 | `constraints/` | SDC per level, both modes |
 | `flow/` | ORFS configurations and the project's Tcl hooks per level, the placed-database and floorplan checks, the layout picture scripts |
 | `signoff/` | sign-off configurations; `*.limits.toml` are the specification's locked limits |
@@ -60,17 +84,22 @@ in [runs/runs.rst](runs/runs.rst). RTL freeze has not been declared.
 The project needs the machine's `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator
 5, Python 3.11 with numpy, and KLayout's Python module for the layout
-pictures. Icarus Verilog is used by the outer unit bench.
+pictures. Icarus Verilog 13 runs the four-state simulation and the outer unit
+bench, and OpenSTA (`sta`) the flat timing of the hierarchy.
 
 ## Commands
 
 | command | does |
 |---|---|
-| `./.ci/run` (`make ci`) | the CI test: model tests, the testbench and its mutants through `signoff`, the slice and outer flows through global placement with `flow/check_placed.tcl` and the early sign-off, the top's early sign-off on its synthesized netlist, and the floorplan check |
+| `./.ci/run` (`make ci`) | the CI test: model tests, the testbench, its coverage and its mutants through `signoff`, the slice and outer flows through global placement with `flow/check_placed.tcl` and the early sign-off, the top's early sign-off on its synthesized netlist, and the floorplan check |
 | `make model-test`, `make cases` | model tests; regenerate the vectors |
 | `make slice-place`, `outer-place`, `top-place` | ORFS through global placement, output in `build/flow/LEVEL/` |
-| `make report-slice` (and `-outer`, `-top`) | placed timing at SS and FF |
+| `make slice-final`, `outer-final`, `top-final` | ORFS through the tree, routing, fill and GDS |
+| `make slice-views`, `outer-views` | a partition's LEF and its Liberty view for each corner, for the top |
+| `make signoff` | `signoff run` on each level in order, then the project's own checks below |
+| `make own-checks` | flat timing of the hierarchy in `sta`, skew across levels, floorplan targets |
+| `make xcheck` | the four-state simulation in Icarus |
+| `make scan-sim` | the scan shift and capture simulation through every chain |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
-| `signoff run signoff/fec_top.toml` | the sign-off of the top; `fec_slice.toml` and `fec_outer.toml` for the partitions |
 
 `build/` is made by the commands and never committed.
