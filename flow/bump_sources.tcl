@@ -36,7 +36,7 @@ foreach net_name {VDD VSS} {
 
 # FEED POINTS
 set lines {}
-lappend lines "# Written by flow/bump_sources.tcl from the routed top. Do not edit."
+lappend lines "# Written by flow/bump_sources.tcl from the top's power grid. Do not edit."
 lappend lines "\[power\]"
 set bumps [dict create VDD 0 VSS 0]
 foreach net_name {VDD VSS} {
