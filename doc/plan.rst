@@ -547,9 +547,16 @@ would otherwise clock them from a macro tree well ahead of the registers. The
 SDC is then read again with propagated clocks, so that the port budgets follow
 the tree's mean arrival, and setup and hold are repaired with 10 ps of margin.
 
-The partitions' views carry their insertion delay as clock tree paths (about
-175 to 230 ps for ``fec_outer`` at the slow corner), and the top's tree clocks
-each partition pin that much ahead of the top's own registers.
+The partitions' views carry their insertion delay as clock tree paths (at
+the slow corner 175 to 231 ps for ``fec_outer`` and 434 ps for ``fec_slice``),
+and the top's tree clocks each partition pin that much ahead of the top's own
+line registers. The AXI clock reaches no partition, so its tree is delayed as
+a whole by a chain of buffers at the ``axi_clk`` port, sized from the
+difference of the two clocks' mean register arrivals, and crossings between
+the clocks keep their timing. The top's tree is built without the
+double-spacing rule, because the partitions' clock pins stand two M5 tracks
+from their neighbours, and every partition is placed where its M4, M5 and M6
+tracks fall on the top's.
 
 Power grid
 ----------
