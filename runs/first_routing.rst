@@ -163,6 +163,18 @@ step now delays the whole AXI tree by a chain of buffers at its port, sized
 from the difference of the two mean arrivals, and hold repair may add
 buffers up to 40% of the instances.
 
+The third run (T3) passed the tree step. The chain overshot: it was sized at
+17 ps a buffer, and 41 BUFx4 put the AXI tree 321 ps behind the line tree
+instead of level with it (the line tree was 689.7 ps later before). Hold
+repair then inserted 7,761 buffers. The chain must be sized from a measured
+stage delay, in steps, before the next run.
+
+::
+
+    [INFO FLW-0934] axi_clk delayed by 41 buffers: 689.7 ps behind clk before, -321.3 ps after.
+    [INFO RSZ-0046] Found 2019 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 7761 hold buffers.
+
 RTL behind the databases
 ------------------------
 

@@ -141,9 +141,9 @@ at FF.
      - 0
      - +0.8
      - 0
-     - 0 (router)
-     - not counted
-     - not counted
+     - 0
+     - 39,784
+     - 5,825 + 7,022
    * - T1
      - ``fec_top``
      - ``f3f1a28``, early slice views
@@ -162,6 +162,17 @@ at FF.
      - not run
      - not run
      - -685 before repair
+     - not run
+     - not run
+     - not counted
+     - not counted
+   * - T3
+     - ``fec_top``
+     - ``5191fcb``
+     - tree passed with 7,761 hold buffers; routing not finished in this record
+     - not run
+     - not run
+     - not run
      - not run
      - not run
      - not counted

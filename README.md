@@ -19,8 +19,10 @@ engine above, coloured by unit.
 ## Status
 
 The design is **not signed off**. `fec_outer` is signed off (`SIGNOFF PASS`,
-run R1). `fec_slice` is routed and has a GDS; its first full sign-off fails
-on slew, clock slew, port skew and IR drop (rows in `signoff/pending`). The
+run R1). `fec_slice` is routed and has a GDS; its first full sign-off (run
+R4, before `signoff/pending` was written) ended `SIGNOFF FAIL` on exactly the
+three groups that now stand there: slew on 21 pins, clock slew and port skew
+on one tree leaf, and IR drop. The
 top's first routed run was still running when these figures were taken, so it
 has no routed database, GDS or sign-off yet. The figures come from the runs
 named in the table, on commit `9c30c17` and its parents, and are described in
@@ -44,17 +46,17 @@ needs a reason from a report, a review or a failing test.
 | line clock | 929.8 ps (1.0755 GHz) | constraints at 929.8 ps | all |
 | throughput (`bench_frame_cycles`) | at most 3,264 cycles | 3,264 | bench `workload` |
 | latency, first word in to last word out | at most 16,320 cycles | 15,211 in the bench; 16,315 worst case of the schedule | bench `workload`, `spacing` |
-| setup slack, SS, signed off | 0 or better | `fec_outer` +104.0 ps; `fec_slice` met (slack check passes) | R1, R4 |
-| hold slack, FF, signed off | 0 or better | `fec_outer` +8.0 ps; `fec_slice` met | R1, R4 |
+| setup slack, SS, signed off | 0 or better | `fec_outer` +104.0 ps; `fec_slice` +2.7 ps | R1, R4 |
+| hold slack, FF, signed off | 0 or better | `fec_outer` +8.0 ps; `fec_slice` +0.8 ps | R1, R4 |
 | global-route overflow | none | `fec_outer` 0; `fec_slice` 0 (R4; 675 in R2); `fec_top` overflow at the channel mouths beside `fec_outer` in the early run T1 | R1, R2, R4, T1 |
-| detailed-route, DRC and LVS faults | none | `fec_outer` 0, 0, 0; `fec_slice` 0 router faults, LVS passes | R1, R4 |
-| utilization on the placed scan netlist | 56% per partition | 55.8% slice, 56.3% outer (58.1% outer after routing) | R4, R1 |
+| detailed-route, DRC and LVS faults | none | `fec_outer` 0, 0, 0; `fec_slice` 0, 0, 0 | R1, R4 |
+| utilization on the placed scan netlist | 56% per partition | 55.8% slice, 56.3% outer (59.2% and 58.1% after routing) | R4, R1 |
 | outlines | slice 2:1, outer square, top 3:2 | as in the table above | all |
 | SRAM orientation | R0, R180, MX or MY only | R180 and MX | R4 |
-| SLVT share | at most 15% at base | 0% at placement; repair swaps a few cells | R1, R4 |
+| SLVT share | at most 15% at base | 0.2% in each routed partition | R1, R4 |
 | IR drop, partition share | at most 1% per rail | `fec_outer` 0.22%; `fec_slice` 1.72% VDD, 1.33% VSS | R1, R4 |
-| power on the workload | reported | `fec_outer` 5.43 mW | R1 |
-| mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (`fec_outer` run) | R1 |
+| power on the workload, SRAMs at 1.5 mW or more | reported | `fec_outer` 5.43 mW; `fec_slice` 32.95 mW, of which 22.86 mW SRAM | R1, R4 |
+| mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (`fec_outer` run), 29 of 30 and 19 of 20 (`fec_slice` run) | R1, R4 |
 | coverage | 90% of lines and branches | 99.93% of lines, 98.72% of branches | CI |
 | CI time | 180 minutes at most | 35 minutes on a loaded 15-core machine | CI of `9c30c17` |
 
