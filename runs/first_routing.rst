@@ -175,6 +175,25 @@ stage delay, in steps, before the next run.
     [INFO RSZ-0046] Found 2019 endpoints with hold violations.
     [INFO RSZ-0032] Inserted 7761 hold buffers.
 
+Global routing of T3 then overflowed badly: 11,221 overflows after ten
+rounds, 97% of them horizontal, all between x = 180 and 270 um and y = 180
+and 300 um, over and beside ``fec_outer``. The run was still in its extra
+rounds when this record was written, and it has no routed database, GDS or
+sign-off.
+
+.. image:: img/fec_top_tree.png
+
+The picture of the top after the tree shows the cause. The crossbar (blue) and
+the hold buffers crowd the two lower corners of ``fec_outer`` and the 12 um
+channel below it. Every signal between the west slices and the ``flip_`` pins
+on the east edge of ``fec_outer``, and between the east slices and its
+``cw_`` pins on the west edge, crosses there, and above ``fec_outer`` the top
+has only M7, which runs north to south. ``fec_outer`` itself routes only
+64.8 um of wire on M6, yet its abstract blocks all of M6. The next run keeps
+``fec_outer``'s signals on M2 to M5, so that the top can cross it on M6
+between the supply straps (about 1,000 tracks), and sizes the AXI chain from
+a measured stage delay to remove most of the 7,761 hold buffers.
+
 RTL behind the databases
 ------------------------
 
@@ -189,4 +208,11 @@ slightly different RTL text and can map it to other cells.
 Not checked in this pass
 ------------------------
 
+- The top has no routed database, so it has no GDS, no sign-off, no flat
+  timing of the hierarchy, no skew check across the levels, no IR drop from
+  the bump model and no scan simulation of its own chains on a routed
+  netlist.
 - The trial ECO at 897.1 ps (R17) was not run.
+- ``fec_slice``'s sign-off of R4 ran before ``signoff/pending`` existed, so
+  it ended ``SIGNOFF FAIL`` rather than ``OPEN``; the failing groups are those
+  in the pending rows.
