@@ -22,13 +22,13 @@ The design is **not signed off**. `fec_outer` is signed off (`SIGNOFF PASS`,
 run R1). `fec_slice` is routed and has a GDS; its first full sign-off (run
 R4, before `signoff/pending` was written) ended `SIGNOFF FAIL` on exactly the
 three groups that now stand there: slew on 21 pins, clock slew and port skew
-on one tree leaf, and IR drop. The
-top's third run passed the clock tree but overflowed in global routing over
+on one tree leaf, and IR drop. The top's third run passed the clock tree but overflowed in global routing over
 and beside `fec_outer` (11,221 overflows after ten rounds), so the top has no
 routed database, GDS or sign-off yet; the cause and the next change are in
-the run record. The figures come from the runs
-named in the table, on commit `9c30c17` and its parents, and are described in
-[runs/runs.rst](runs/runs.rst) and
+the run record. The figures come from the runs named in the table, whose
+commits [runs/runs.rst](runs/runs.rst) gives (the partitions' databases:
+flow of `336f795` and later, RTL of `2121b6a` for `fec_outer` and `49713e0`
+for `fec_slice`), and are described in
 [runs/first_routing.rst](runs/first_routing.rst).
 
 RTL freeze is declared at commit `f3f1a28`, with these outlines, which the
