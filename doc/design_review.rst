@@ -130,8 +130,8 @@ or run that covers it. A test named there that does not yet pass is listed in
      - serious
      - SRAMs are placed only in R0, R180, MX or MY. Four stand along the
        south edge in two pairs that face a logic strip, and the fifth stands
-       above the west pair, facing the engine. This replaces the orientations
-       of R8.
+       in the north-east corner, facing the engine. This replaces the
+       orientations of R8.
      - the floorplan check in CI (macro orientation)
    * - R17
      - The 15% SLVT cap at base does not show that the ECO can reach

@@ -419,10 +419,11 @@ these outlines (run record "Trial netlist").
      - five SRAMs of 16.72 x 84 um, never turned: only R0, R180, MX or MY,
        since the fins and gates of the process run one way. Four stand along
        the south edge in two facing pairs with a logic strip running north
-       between each pair (the 84 um pin edge is the west edge in R0 and the
-       east edge in MY), and the fifth stands above the west pair, facing the
-       engine; syndromes, Berlekamp-Massey and Chien search above; all signal
-       pins on the west 64 um of the north edge
+       between each pair (the 84 um pin edge is the west edge in MX and the
+       east edge in R180, with the read data pins at its north end), and the
+       fifth stands in the north-east corner in MX, facing the engine;
+       syndromes, Berlekamp-Massey and Chien search above the pairs; all
+       signal pins on the west 64 um of the north edge
    * - ``fec_outer``
      - 19,135
      - 2,989 um2
