@@ -169,11 +169,11 @@ at FF.
    * - T3
      - ``fec_top``
      - ``5191fcb``
-     - tree passed with 7,761 hold buffers; global route overflowing
+     - global route, repair not finished
+     - -528 (scan port path, flow mode)
      - not run
      - not run
-     - not run
-     - 11,221 after ten rounds, over and beside ``fec_outer``
+     - 0 (11,221 after ten rounds)
      - not run
      - not counted
      - not counted

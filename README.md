@@ -22,10 +22,11 @@ The design is **not signed off**. `fec_outer` is signed off (`SIGNOFF PASS`,
 run R1). `fec_slice` is routed and has a GDS; its first full sign-off (run
 R4, before `signoff/pending` was written) ended `SIGNOFF FAIL` on exactly the
 three groups that now stand there: slew on 21 pins, clock slew and port skew
-on one tree leaf, and IR drop. The top's third run passed the clock tree but overflowed in global routing over
-and beside `fec_outer` (11,221 overflows after ten rounds), so the top has no
-routed database, GDS or sign-off yet; the cause and the next change are in
-the run record. The figures come from the runs named in the table, whose
+on one tree leaf, and IR drop. The top's third run passed the clock tree and global routing (no overflow
+in the end, after 11,221 overflows in early rounds over and beside
+`fec_outer`), and was still repairing timing after global routing when these
+figures were taken, so the top has no routed database, GDS or sign-off yet;
+the causes and the next changes are in the run record. The figures come from the runs named in the table, whose
 commits [runs/runs.rst](runs/runs.rst) gives (the partitions' databases:
 flow of `336f795` and later, RTL of `2121b6a` for `fec_outer` and `49713e0`
 for `fec_slice`), and are described in
@@ -50,7 +51,7 @@ needs a reason from a report, a review or a failing test.
 | latency, first word in to last word out | at most 16,320 cycles | 15,211 in the bench; 16,315 worst case of the schedule | bench `workload`, `spacing` |
 | setup slack, SS, signed off | 0 or better | `fec_outer` +104.0 ps; `fec_slice` +2.7 ps | R1, R4 |
 | hold slack, FF, signed off | 0 or better | `fec_outer` +8.0 ps; `fec_slice` +0.8 ps | R1, R4 |
-| global-route overflow | none | `fec_outer` 0; `fec_slice` 0 (R4; 675 in R2); `fec_top` 11,221 after ten rounds, over and beside `fec_outer` | R1, R2, R4, T3 |
+| global-route overflow | none | `fec_outer` 0; `fec_slice` 0 (R4; 675 in R2); `fec_top` 0 in the end (11,221 after ten rounds, over and beside `fec_outer`) | R1, R2, R4, T3 |
 | detailed-route, DRC and LVS faults | none | `fec_outer` 0, 0, 0; `fec_slice` 0, 0, 0 | R1, R4 |
 | utilization on the placed scan netlist | 56% per partition | 55.8% slice, 56.3% outer (59.2% and 58.1% after routing) | R4, R1 |
 | outlines | slice 2:1, outer square, top 3:2 | as in the table above | all |
