@@ -7,8 +7,17 @@ if {$mode ni {func shift}} {
 }
 
 # CLOCK clk
+# FEC_LINE_PERIOD (ps) gives func a shorter line period, for the timing ECO
+# at the raised clock. The setup uncertainty stays at 27.9 ps, which is over
+# 3% of any shorter period.
 if {$mode eq "func"} {
     set period 929.8
+    if {[info exists ::env(FEC_LINE_PERIOD)] && $::env(FEC_LINE_PERIOD) ne ""} {
+        set period $::env(FEC_LINE_PERIOD)
+    }
+    if {![string is double -strict $period] || $period <= 0.0} {
+        error "fec_outer.sdc: FEC_LINE_PERIOD is not a period in ps: $period"
+    }
     set setup_margin 27.9
 } else {
     set period 10000.0

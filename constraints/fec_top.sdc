@@ -7,8 +7,18 @@ if {$mode ni {func shift}} {
 }
 
 # CLOCK clk
+# FEC_LINE_PERIOD and FEC_AXI_PERIOD (ps) give func shorter periods, for the
+# timing ECO at the raised clock, and are set together. The setup
+# uncertainties stay at 27.9 and 55.8 ps, which are over 3% of any shorter
+# period.
 if {$mode eq "func"} {
     set line_period 929.8
+    if {[info exists ::env(FEC_LINE_PERIOD)] && $::env(FEC_LINE_PERIOD) ne ""} {
+        set line_period $::env(FEC_LINE_PERIOD)
+    }
+    if {![string is double -strict $line_period] || $line_period <= 0.0} {
+        error "fec_top.sdc: FEC_LINE_PERIOD is not a period in ps: $line_period"
+    }
     set line_setup 27.9
 } else {
     set line_period 10000.0
@@ -24,6 +34,12 @@ set_clock_uncertainty -hold 8.0 [get_clocks clk]
 # synchronous path.
 if {$mode eq "func"} {
     set axi_period 1859.6
+    if {[info exists ::env(FEC_AXI_PERIOD)] && $::env(FEC_AXI_PERIOD) ne ""} {
+        set axi_period $::env(FEC_AXI_PERIOD)
+    }
+    if {![string is double -strict $axi_period] || abs($axi_period - 2.0 * $line_period) > 0.01} {
+        error "fec_top.sdc: axi_clk must run at half the line clock, not $axi_period ps against $line_period ps"
+    }
     set axi_setup 55.8
 } else {
     set axi_period 10000.0
@@ -121,7 +137,12 @@ set_input_delay {*}$axi -min 0.0 [get_ports {axi_rst_n scan_in[5]}]
 # period, as sign-off times them in func through the slices' views. (Run T7
 # left both untimed for setup in the flow, and sign-off of T6 then missed
 # 376 ps in func from scan_in[3] and 84 ps in shift from scan_en.)
+# Both counts are in periods of the capturing clock, since a hold count
+# defaults to the launching clock's and scan_en (timed on clk) also reaches
+# the axi_clk registers, where two periods stand for the five of clk.
 if {$mode eq "func" && [info exists ::env(FEC_FLOW_SCAN)]} {
-    set_multicycle_path -setup 5 -from [get_ports scan_en]
-    set_multicycle_path -hold 4 -from [get_ports scan_en]
+    set_multicycle_path -setup -end 5 -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path -hold -end 4 -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path -setup -end 2 -from [get_ports scan_en] -to [get_clocks axi_clk]
+    set_multicycle_path -hold -end 1 -from [get_ports scan_en] -to [get_clocks axi_clk]
 }

@@ -81,7 +81,7 @@ device must meet the other side of each.
      - 50% of ``axi_clk``
      - interrupt controller
    * - ``rst_n``, ``axi_rst_n``, scan
-     - west and north
+     - west and north, the chain ports of slices 2 and 3 east
      - 50%
      - reset and test controllers
 

@@ -440,6 +440,227 @@ these outlines (run record "Trial netlist").
 The four slices and three channels take 458.4 um of the top's width, and a
 slice, a channel and ``fec_outer`` take 297.7 um of its height.
 
+About 900 east-west signals pass ``fec_outer``: the write data to slices 2
+and 3, the read data of slices 0 and 1 on their way to the tx framer, the
+crossbar lanes of slices 2 and 3 on their way to the funnel, and the flip
+masks. They run in the 12 um channel below it, in the strip above it and on
+M6 over it, which its abstract leaves open. No cell is placed in the channel
+or the strip. On the same netlist and placement settings, global routing after
+placement overflowed 9,241 times after five rounds with cells allowed there,
+and 4,614 times without.
+
+Slice size
+----------
+
+The specification plans about 22,000 cells for a slice at P = 32, the
+smallest parallelism it allows. The slice is larger, and we now plan it at the
+size of its synthesized netlist, which has 30,709 cells with the five SRAMs,
+5,598 of them flip-flops, and 4,630 um2 of standard cells. After placement,
+repair, the clock tree and routing it has 34,585 standard cells, 2,942 taps
+and 55,319 fill and decap cells. The figures come from run R6 on the RTL of
+commit ``f3f1a28``, the frozen RTL, and areas are from the slow-corner Liberty
+files. The first synthesis, on earlier RTL, gave 30,649 cells (run record
+"Trial netlist"). The outlines above were sized from placed area, so they
+stand.
+
+.. list-table:: Synthesized slice, run R6
+   :header-rows: 1
+
+   * - instance
+     - module
+     - cells
+     - flip-flops
+     - area (um2)
+   * - ``u_chien``
+     - ``fec_inner_chien``
+     - 8,489
+     - 1,609
+     - 1,455
+   * - ``u_bm``
+     - ``fec_inner_bm``
+     - 8,172
+     - 922
+     - 1,065
+   * - ``u_corrector``
+     - ``fec_inner_corrector``
+     - 4,463
+     - 1,363
+     - 719
+   * - ``u_flip_queue``
+     - ``fec_slice_flip_queue``
+     - 2,059
+     - 691
+     - 324
+   * - ``u_router``
+     - ``fec_slice_router``
+     - 2,038
+     - 95
+     - 225
+   * - ``u_stats``
+     - ``fec_slice_stats``
+     - 1,971
+     - 116
+     - 260
+   * - ``u_syndrome``
+     - ``fec_inner_syndrome``
+     - 1,817
+     - 258
+     - 289
+   * - edge registers and pass control
+     - ``fec_slice``
+     - 1,661
+     - 544
+     - 284
+   * - 34 clock gates
+     - ``fec_clock_gate``
+     - 34
+     -
+     - 9
+   * - 5 SRAMs
+     - ``fec_sram``
+     - 5
+     -
+     - 7,022 (outline)
+   * - total
+     -
+     - 30,709
+     - 5,598
+     - 4,630 and the SRAMs
+
+The estimate had no split by unit. Four units carry most of the registers
+(4,585 of the 5,598 flip-flops), and together (23,183 cells) they exceed the
+whole estimate.
+
+- Chien search. The 32 positions are evaluated in eight groups of four, each
+  with its own 40 constant multipliers. Every group keeps its own copy of the
+  eleven locator coefficients and passes it to the next group a cycle later,
+  so no coefficient drives more than four positions. The copies take 960
+  flip-flops, the registered sums 352 and the alignment of the zero flags 112.
+- Berlekamp-Massey. Sixteen GF(2^11) multipliers serve both cycles of a step,
+  and their operands are registered (308 flip-flops) so that no select lies in
+  front of a multiplier. The syndrome line takes another 297.
+- Corrector. Two banks of ten root entries (760 flip-flops) let the next
+  codeword's search run during write-back, and two 128-bit row slots with the
+  corrected row and its mask take 512 more.
+- Flip queue. Four queued 128-bit masks and the corrected row take 640
+  flip-flops.
+
+The registered multiplier operands and the pipelined Chien sums and zero
+detection were added when the first placement missed timing (run record
+"Trial netlist"). P stays at 32. A larger P adds Chien groups, widens the
+syndrome weights and the root entries and leaves the solver as it is, so it
+can only add cells.
+
+Registers, clock gates and SRAMs are counted by their instance names.
+Synthesis flattens the slice and numbers its other cells, so each of these is
+counted with the unit of most of the cells it connects to. About 3,300 cells
+connect to more than one unit. Most lie on the 128-bit paths between the
+router, corrector, flip queue, counters and edge registers, so those counts
+hold to a few hundred cells. About 600 border the Chien search or the
+Berlekamp-Massey solver.
+
+.. list-table:: Routed slice, run R6 (standard cells, without taps and fill)
+   :header-rows: 1
+
+   * - instance
+     - cells
+     - logic
+     - flip-flops
+     - buffers and inverters
+     - hold buffers
+     - clock tree
+     - area (um2)
+   * - ``u_chien``
+     - 8,862
+     - 6,131
+     - 1,609
+     - 709
+     - 58
+     - 355
+     - 1,626
+   * - ``u_bm``
+     - 7,853
+     - 6,099
+     - 922
+     - 610
+     - 12
+     - 210
+     - 1,123
+   * - ``u_corrector``
+     - 4,817
+     - 2,486
+     - 1,363
+     - 421
+     - 208
+     - 339
+     - 877
+   * - ``u_flip_queue``
+     - 2,361
+     - 993
+     - 691
+     - 320
+     - 193
+     - 164
+     - 415
+   * - ``u_router``
+     - 2,999
+     - 981
+     - 95
+     - 1,396
+     - 499
+     - 28
+     - 315
+   * - ``u_stats``
+     - 1,930
+     - 1,622
+     - 116
+     - 153
+     - 7
+     - 32
+     - 268
+   * - ``u_syndrome``
+     - 1,855
+     - 1,469
+     - 258
+     - 64
+     - 16
+     - 48
+     - 317
+   * - edge registers and pass control
+     - 3,874
+     - 675
+     - 544
+     - 1,151
+     - 1,353
+     - 151
+     - 504
+   * - clock gates
+     - 34
+     -
+     -
+     -
+     -
+     -
+     - 9
+   * - total
+     - 34,585
+     - 20,456
+     - 5,598
+     - 4,824
+     - 2,346
+     - 1,327
+     - 5,454
+
+The flow adds 3,881 standard cells to the synthesized slice. Most are hold
+buffers, and about 1,300 of those lie between the input ports (mostly
+``wr_data`` and ``xb_mask``) and the edge registers, because the inputs have a
+minimum delay of 0 and the registers' clock comes through the tree. The clock
+tree column counts the tree's buffers and its dummy loads.
+
+``make cell-count`` prints such a table for the synthesized netlist of
+``COUNT_LEVEL`` (``fec_slice`` by default) or for the netlist in
+``COUNT_NETLIST``, with the taps and fill of a DEF that lies beside it.
+
 Port budgets
 ------------
 
@@ -533,9 +754,16 @@ tail port through a buffer.
      - ``axi_clk``
      - ``scan_in[5]``, the top's AXI registers, ``scan_out[5]``
 
+The chain ports of the top stand on the west edge below the rx pins, except
+those of slices 2 and 3, which stand on the east edge below the tx pins, next
+to their slices. From the west edge, ``scan_in[3]`` missed setup into slice 3
+by 315 ps in ``func`` (run T7), since each slice's view times its chain input
+at the line period.
+
 The flow leaves ``scan_en`` free, so that hold repair after the clock tree also
-covers the SI paths, and gives it no input budget at the line period, since it
-only moves at the 10 ns test clock. Sign-off holds it at 0 in ``func``.
+covers the SI paths, and times its setup over five line periods (two of
+``axi_clk``), since it only moves at the 10 ns test clock, where sign-off gives
+it 5 ns from the port to every register. Sign-off holds it at 0 in ``func``.
 
 Clock trees
 -----------

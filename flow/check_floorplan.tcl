@@ -230,6 +230,8 @@ foreach level $levels {
     # PIN EDGES
     set rx_lowest 1e9
     set scan_highest -1e9
+    set tx_lowest 1e9
+    set east_scan_highest -1e9
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue
         set name [$bterm getName]
@@ -248,11 +250,19 @@ foreach level $levels {
                 set planned left
                 set rx_lowest [expr {min($rx_lowest, $position)}]
             }
+            fec_top,scan_in\\\[2\\\] - fec_top,scan_in\\\[3\\\] -
+            fec_top,scan_out\\\[2\\\] - fec_top,scan_out\\\[3\\\] {
+                set planned right
+                set east_scan_highest [expr {max($east_scan_highest, $position)}]
+            }
             fec_top,scan_* {
                 set planned left
                 set scan_highest [expr {max($scan_highest, $position)}]
             }
-            fec_top,tx_* { set planned right }
+            fec_top,tx_* {
+                set planned right
+                set tx_lowest [expr {min($tx_lowest, $position)}]
+            }
             fec_top,clk - fec_top,rst_n { set planned left }
             default { set planned top }
         }
@@ -262,6 +272,9 @@ foreach level $levels {
     }
     if {$level eq "fec_top" && $scan_highest > $rx_lowest} {
         miss $level "scan pins reach above the lowest rx pin"
+    }
+    if {$level eq "fec_top" && $east_scan_highest > $tx_lowest} {
+        miss $level "east scan pins reach above the lowest tx pin"
     }
 
     # SRAMS

@@ -85,6 +85,10 @@ set ::clock_tree_built 1
 source $::env(FEC_SDC)
 estimate_parasitics -placement
 
+if {[info exists ::env(FEC_POST_TREE_TCL)]} {
+    source $::env(FEC_POST_TREE_TCL)
+}
+
 # CLOCK BALANCE
 # At the top, the line clock's registers are clocked late by the partitions'
 # insertion delay, which the tree builder matches. The AXI clock has no

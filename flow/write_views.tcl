@@ -28,6 +28,13 @@ if {$stage eq "6_final"} {
 }
 write_timing_model -library_name ${name}_$corner -cell_name $name $::env(RESULTS_DIR)/${name}_$corner.lib
 
+# CLOCK LATENCY
+# The mean insertion delay of the registers, which the top uses to line its
+# registers up with the partition's. It is 0 for a placed partition.
+set latency [open $::env(RESULTS_DIR)/${name}_$corner.latency w]
+puts $latency [format "clk %.2f" [mean_clock_arrival clk]]
+close $latency
+
 # Every layer the partition uses is blocked whole in the abstract, so the top
 # routes over it on M7 only.
 # A partition routed below M6 has only its supply straps there, which the

@@ -21,3 +21,10 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# OUTLINE
+# Frozen with the RTL: the die that 56% utilization of the placed scan
+# netlist gives, 74.52 x 74.52 um.
+[[goal]]
+figure = "die_area_um2"
+max = 5553.3

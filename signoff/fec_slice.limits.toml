@@ -21,3 +21,10 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# OUTLINE
+# Frozen with the RTL: the die that 56% utilization of the placed scan
+# netlist gives, 105.6 x 211.2 um (2:1).
+[[goal]]
+figure = "die_area_um2"
+max = 22302.8

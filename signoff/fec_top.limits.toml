@@ -72,3 +72,10 @@ max = 16320
 figure = "throughput_gbps"
 value = "130560 / (bench_frame_cycles * period_ns)"
 min = 43.018
+
+# OUTLINE
+# Frozen with the RTL: 462 x 308 um (3:2), the four slices in a row with
+# 12 um channels and fec_outer in the band above them.
+[[goal]]
+figure = "die_area_um2"
+max = 142296.1

@@ -78,4 +78,5 @@ export SLEW_MARGIN = 15
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING AND FINISH
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fec_slice/fastroute.tcl
 export SKIP_REPORT_METRICS = 1

@@ -73,10 +73,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = clk:u_outer/scan_out:scan_out[4] axi_clk:scan_in[5]:scan_out[5]
 
 # CLOCK TREE
-# The tree builder reads each partition's insertion delay from its Liberty
-# view and clocks the partition's pin that much earlier.
-export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+# The tree builder reads fec_outer's insertion delay from its Liberty view
+# and clocks its pin that much earlier. The slices get branches of their own
+# after the tree, lined up by the mean latency in their views.
+export PRE_CTS_TCL = $(FLOW_DIR)/fec_top/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export FEC_POST_TREE_TCL = $(FLOW_DIR)/fec_top/slice_clocks.tcl
+export FEC_SLICE_VIEWS ?= $(SLICE_VIEWS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export FEC_BALANCE_CLOCK = axi_clk:clk
 # The partitions' clock pins stand two M5 tracks from their neighbours, which
@@ -86,6 +89,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 	-buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+# Run T7's repair after global routing met the 320 ps limit on every pin, and
+# 174 pins broke it after detailed routing, up to 796 ps at the far end of
+# 250 um write-data nets over fec_outer, which sign-off's coupling loads more
+# than the estimate does. Repair aims 30% under the slew limit and 20% under
+# the capacitance limits.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
 # ROUTING AND FINISH
 export FASTROUTE_TCL = $(FLOW_DIR)/fec_top/fastroute.tcl

@@ -2,9 +2,12 @@
 # The four slices stand in a row along the south edge from the west corner of
 # the core, so no sliver of rows is left outside them, with 12 um channels. The
 # east two are mirrored, so every slice keeps its pins on the 64 um of its
-# north edge away from the centre line. fec_outer is centred in the north
-# band, near its north edge, with the top's own logic on either side and in
-# the channel below it.
+# north edge away from the centre line, and the top's logic that serves them
+# spreads along the band. With slices 0 and 3 turned to bring their pins
+# towards the centre, global routing after placement overflowed 10,573 times
+# after five rounds against 9,241 (run T7's netlist, cells allowed below
+# fec_outer in both). fec_outer is centred above the slices, with the top's
+# own logic on either side of it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -64,15 +67,19 @@ foreach slice $slices orient {R0 R0 MY MY} {
     set x [expr {$x + $slice_width + $channel}]
 }
 
-# fec_outer stands 2.7 um (ten rows) below the north edge of the core, which
-# leaves the register pins above it a strip to escape by, and gives the
-# channel below it 17 um: run T5, with fec_outer 12 um above the slices,
-# routed the funnel's nets in that channel with detours and missed setup by
-# 253 ps there after global routing.
+# fec_outer stands 12 um above the slices, centred. Nothing is placed in the
+# channel below it or in the strip above it, which carry the east-west wires
+# past it together with M6 over it: on run T7's netlist, global routing after
+# placement overflowed 9,241 times after five rounds with cells there and
+# 4,614 times without.
+set slice_top [expr {[[[lindex $slices 0] getBBox] yMax] / double($dbu)}]
 set outer_width [expr {[[$outer getMaster] getWidth] / double($dbu)}]
-set outer_height [expr {[[$outer getMaster] getHeight] / double($dbu)}]
-set core_top [expr {[$core yMax] / double($dbu)}]
 set x [aligned_x [expr {($core_left + $core_right - $outer_width) / 2.0}] 0]
-set y [aligned_y [expr {$core_top - 2.7 - $outer_height}]]
+set y [aligned_y [expr {$slice_top + $channel}]]
 place_macro -macro_name [$outer getName] -location [list $x $y] -orientation R0 -exact
 $outer setPlacementStatus FIRM
+
+# ROUTING CHANNELS
+set outer_box [$outer getBBox]
+odb::dbBlockage_create $block [$outer_box xMin] [expr {round($slice_top * $dbu)}] [$outer_box xMax] [$outer_box yMin]
+odb::dbBlockage_create $block [$outer_box xMin] [$outer_box yMax] [$outer_box xMax] [$core yMax]

@@ -7,10 +7,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2 and straps on M5 and M6 feed the top's own cells. The M8
 # and M9 mesh carries the supply over the whole block, with its pins on M9 for
-# the bumps. M9 straps of each rail stand 10 um apart, so that every 16 um bump
-# pad covers at least one of its own rail. M6 and M8 both run east to west, so narrow M7 straps join them,
-# one pair every 5.4 um so that every 12 um channel between slices gets both
-# nets.
+# the bumps. M9 straps of each rail stand 10 um apart, offset so that the two
+# rails' straps lie 2.5 and 7.5 um from every bump centre and each 16 um pad
+# covers two straps of its own rail. At an offset of 5.0 um (run T7) a VDD pad
+# covered two straps and a VSS pad one, and VSS dropped 2.74% against 1.65%.
+# M6 and M8 both run east to west, so narrow M7 straps join them, one pair
+# every 5.4 um so that every 12 um channel between slices gets both nets.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -18,7 +20,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 6.42
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
