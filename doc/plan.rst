@@ -445,9 +445,18 @@ and 3, the read data of slices 0 and 1 on their way to the tx framer, the
 crossbar lanes of slices 2 and 3 on their way to the funnel, and the flip
 masks. They run in the 12 um channel below it, in the strip above it and on
 M6 over it, which its abstract leaves open. No cell is placed in the channel
-or the strip. On the same netlist and placement settings, global routing after
-placement overflowed 9,241 times after five rounds with cells allowed there,
-and 4,614 times without.
+or the strip. Global routing after detailed placement overflowed 7,503 times
+after five rounds with cells allowed there (run T7's netlist) and 666 times
+without (run T8), with 5% less wire.
+
+Slices 0 and 3 keep their pins at the die's corners, so that the top's logic
+that serves each slice spreads along the band instead of crowding the centre.
+Turned to bring those pins towards the centre (slices 0 and 2 mirrored
+instead of 2 and 3), the same netlist overflowed 9,310 times after five rounds
+against 7,503 and needed 25 rounds against 22 to clear, for 5% less wire. The
+crossbar lanes of slices 0 and 3 run about 200 um to ``fec_outer`` and the
+write bus runs the die's width to slice 3, which the repeaters in the band
+carry within the top's 65% of the period.
 
 Slice size
 ----------

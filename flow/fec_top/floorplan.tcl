@@ -4,10 +4,11 @@
 # east two are mirrored, so every slice keeps its pins on the 64 um of its
 # north edge away from the centre line, and the top's logic that serves them
 # spreads along the band. With slices 0 and 3 turned to bring their pins
-# towards the centre, global routing after placement overflowed 10,573 times
-# after five rounds against 9,241 (run T7's netlist, cells allowed below
-# fec_outer in both). fec_outer is centred above the slices, with the top's
-# own logic on either side of it.
+# towards the centre, global routing after detailed placement overflowed
+# 9,310 times after five rounds against 7,503 and needed 25 rounds against 22
+# to clear, for 5% less wire (run T7's netlist, cells allowed below fec_outer
+# in both). fec_outer is centred above the slices, with the top's own logic
+# on either side of it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -69,9 +70,9 @@ foreach slice $slices orient {R0 R0 MY MY} {
 
 # fec_outer stands 12 um above the slices, centred. Nothing is placed in the
 # channel below it or in the strip above it, which carry the east-west wires
-# past it together with M6 over it: on run T7's netlist, global routing after
-# placement overflowed 9,241 times after five rounds with cells there and
-# 4,614 times without.
+# past it together with M6 over it. Global routing after detailed placement
+# overflowed 7,503 times after five rounds with cells there (run T7's
+# netlist) and 666 times without (run T8).
 set slice_top [expr {[[[lindex $slices 0] getBBox] yMax] / double($dbu)}]
 set outer_width [expr {[[$outer getMaster] getWidth] / double($dbu)}]
 set x [aligned_x [expr {($core_left + $core_right - $outer_width) / 2.0}] 0]
@@ -80,6 +81,31 @@ place_macro -macro_name [$outer getName] -location [list $x $y] -orientation R0 
 $outer setPlacementStatus FIRM
 
 # ROUTING CHANNELS
+# The rows are cut there rather than blocked, since the tap and edge cells
+# that come next follow the rows and a blockage would leave them inside it.
+proc cut_rows_across {block x_min y_min x_max y_max} {
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $y_min || [$box yMin] >= $y_max} continue
+        if {[$box xMax] <= $x_min || [$box xMin] >= $x_max} continue
+        set name [$row getName]
+        set site [$row getSite]
+        set orient [$row getOrient]
+        set spacing [$row getSpacing]
+        set sites [$row getSiteCount]
+        lassign [$row getOrigin] origin_x origin_y
+        set west_sites [expr {max(0, ($x_min - $origin_x) / $spacing)}]
+        set east_first [expr {min($sites, ($x_max - $origin_x + $spacing - 1) / $spacing)}]
+        odb::dbRow_destroy $row
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $spacing
+        }
+        if {$east_first < $sites} {
+            odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $east_first * $spacing}] $origin_y \
+                $orient HORIZONTAL [expr {$sites - $east_first}] $spacing
+        }
+    }
+}
 set outer_box [$outer getBBox]
-odb::dbBlockage_create $block [$outer_box xMin] [expr {round($slice_top * $dbu)}] [$outer_box xMax] [$outer_box yMin]
-odb::dbBlockage_create $block [$outer_box xMin] [$outer_box yMax] [$outer_box xMax] [$core yMax]
+cut_rows_across $block [$outer_box xMin] [expr {round($slice_top * $dbu)}] [$outer_box xMax] [$outer_box yMin]
+cut_rows_across $block [$outer_box xMin] [$outer_box yMax] [$outer_box xMax] [$core yMax]
