@@ -261,3 +261,66 @@ SCAN_STAGE ?= 6_final
 .PHONY: scan-sim
 scan-sim:
 	python3 tests/scan/scan_sim.py --stage $(SCAN_STAGE) --threads 4
+
+# CELL COUNT
+# Cells, flops and area of each unit of a level's netlist, with areas from the
+# slow corner's Liberty files. A DEF beside the netlist adds its taps and fill.
+COUNT_LEVEL ?= fec_slice
+COUNT_NETLIST ?= $(call results,$(COUNT_LEVEL))/1_2_yosys.v
+
+.PHONY: cell-count
+cell-count:
+	libs=$$($(call orfs,$(COUNT_LEVEL)) print-SLOW_LIB_FILES | sed -n "s/^SLOW_LIB_FILES: //p"); \
+	if [ -z "$$libs" ]; then echo "cell-count: no Liberty list for $(COUNT_LEVEL)"; exit 1; fi; \
+	def=$(basename $(COUNT_NETLIST)).def; \
+	python3 tools/cell_count.py $(COUNT_NETLIST) --liberty $$libs $$([ -f $$def ] && echo --def $$def)
+
+# TIMING ECO
+# eco-LEVEL takes the level's final database (6_final.odb of the flow
+# variant base, with its SDC and SPEF) through eco/base_fix.tcl, which writes
+# 5_route.odb of the variant eco. ORFS's own finishing stages then write the
+# final report, 6_final.odb and the GDS of that variant, and the base variant
+# keeps its database. ECO_HOME points the stage at another work area that
+# holds a level's results.
+ECO_HOME ?= $(CURDIR)/build/flow
+
+eco = base=$(ECO_HOME)/$(1)/results/asap7/$(1)/base; \
+	eco=$(ECO_HOME)/$(1)/results/asap7/$(1)/eco; \
+	mkdir -p $$eco && cp $$base/6_final.sdc $$eco/5_route.sdc && \
+	$(call orfs,$(1)) WORK_HOME=$(ECO_HOME)/$(1) FLOW_VARIANT=eco \
+	run RUN_SCRIPT=$(CURDIR)/eco/base_fix.tcl ECO_SOURCE=$$base RUN_LOG_NAME_STEM=5_4_eco && \
+	$(call orfs,$(1)) WORK_HOME=$(ECO_HOME)/$(1) FLOW_VARIANT=eco do-finish do-gds
+
+.PHONY: eco-slice eco-outer eco-top
+eco-slice: slice-final
+	$(call eco,fec_slice)
+eco-outer: outer-final
+	$(call eco,fec_outer)
+eco-top: top-final
+	$(call eco,fec_top)
+
+# TIMING ECO TRIAL
+# Sizing, Vt swap and buffering on a copy of a level's routed database at a
+# shorter period, as far as incremental global routing (eco/trial.tcl). The
+# parasitics are sign-off's. The top reads the partitions' views from
+# TRIAL_SLICE_VIEWS and TRIAL_OUTER_VIEWS. Results go to TRIAL_HOME.
+TRIAL_LEVEL ?= fec_slice
+TRIAL_ODB ?= $(CURDIR)/$(call results,$(TRIAL_LEVEL))/6_final.odb
+TRIAL_SLOW_SPEF ?= $(CURDIR)/build/signoff/$(TRIAL_LEVEL)/parasitics/SS.spef
+TRIAL_FAST_SPEF ?= $(CURDIR)/build/signoff/$(TRIAL_LEVEL)/parasitics/FF.spef
+TRIAL_SLICE_VIEWS ?= $(CURDIR)/$(call results,fec_slice)
+TRIAL_OUTER_VIEWS ?= $(CURDIR)/$(call results,fec_outer)
+TRIAL_LINE_PERIOD ?= 897.1
+TRIAL_AXI_PERIOD ?= 1794.2
+TRIAL_THREADS ?= 3
+TRIAL_HOME ?= $(CURDIR)/build/eco_trial/$(TRIAL_LEVEL)
+
+.PHONY: trial-eco
+trial-eco:
+	mkdir -p $(TRIAL_HOME)
+	cp $(TRIAL_ODB) $(TRIAL_HOME)/base.odb
+	$(call orfs,$(TRIAL_LEVEL)) WORK_HOME=$(TRIAL_HOME) NUM_CORES=$(TRIAL_THREADS) \
+	SLICE_VIEWS=$(TRIAL_SLICE_VIEWS) OUTER_VIEWS=$(TRIAL_OUTER_VIEWS) \
+	FEC_LINE_PERIOD=$(TRIAL_LINE_PERIOD) FEC_AXI_PERIOD=$(TRIAL_AXI_PERIOD) \
+	TRIAL_DATABASE=$(TRIAL_HOME)/base.odb TRIAL_SLOW_SPEF=$(TRIAL_SLOW_SPEF) TRIAL_FAST_SPEF=$(TRIAL_FAST_SPEF) \
+	run RUN_SCRIPT=$(CURDIR)/eco/trial.tcl RUN_LOG_NAME_STEM=trial
