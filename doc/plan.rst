@@ -785,13 +785,29 @@ would otherwise clock them from a macro tree well ahead of the registers. The
 SDC is then read again with propagated clocks, so that the port budgets follow
 the tree's mean arrival, and setup and hold are repaired with 10 ps of margin.
 
-The partitions' views carry their insertion delay as clock tree paths (at
-the slow corner 175 to 231 ps for ``fec_outer`` and 434 ps for ``fec_slice``),
-and the top's tree clocks each partition pin that much ahead of the top's own
-line registers. The AXI clock reaches no partition, so its tree is delayed as
-a whole by a chain of buffers at the ``axi_clk`` port, sized from the
-difference of the two clocks' mean register arrivals, and crossings between
-the clocks keep their timing. The top's tree is built without the
+The partitions' views carry their insertion delay as clock tree paths, and
+each view is written with a file that gives the mean latency of the
+partition's registers (``fec_slice``: 260.0 ps at the slow corner and
+157.4 ps at the fast one, with an ideal edge at its pin). The top's tree
+builder clocks the ``fec_outer`` pin ahead of the top's own line registers by
+its clock tree paths. The four slices get a clock branch of their own
+(``flow/fec_top/slice_clocks.tcl``), because the tree builder drove three of
+them from one leaf over up to 150 um of wire in run T7, and the slow edges at
+two of their pins added 35 ps inside those slices: slices 1 and 3 then arrived
+58 and 60 ps ahead of the top's registers at the slow corner and 35 and 14 ps
+at the fast one. The branch is a BUFx12 trunk from the ``clk`` port along the
+channel above the slices, a root between the middle two pins, two taps midway
+between the outer and inner pins and a driver beside each pin, so every slice
+sees the same stages and wire. A chain of BUFx4 stages then delays either the
+slices' branch or the top's tree until the slices' registers (pin arrival plus
+the view's mean latency) meet the mean of the top's registers at the slow
+corner; at the fast corner they then agree within 2 ps (run T8). The AXI clock
+reaches no partition, so its tree is delayed as a whole by a chain of buffers
+at the ``axi_clk`` port, sized from the difference of the two clocks' mean
+register arrivals, and crossings between the clocks keep their timing. Both
+chains are set again on the routed database, from extracted parasitics
+(``eco/clock_balance.tcl``), because routed wire moves the long trees and not
+the compact chains. The top's tree is built without the
 double-spacing rule, because the partitions' clock pins stand two M5 tracks
 from their neighbours, and every partition is placed where its M4, M5 and M6
 tracks fall on the top's.

@@ -66,11 +66,18 @@ foreach spec $::env(SCAN_CHAINS) {
         set head_y [lindex [$head_iterm getAvgXY] 2]
     } else {
         set head_bterm [$block findBTerm $head]
-        set head_net [$head_bterm getNet]
         set old_net "NULL"
         set pin_box [[lindex [$head_bterm getBPins] 0] getBBox]
         set head_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
         set head_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        # The head port drives a buffer, since the first flop may stand right
+        # beside it (fec_slice run R8 left scan_in on an SI pin).
+        set head_buffer [odb::dbInst_create $block $buffer_master "scan_head_$clock"]
+        [$head_buffer findITerm A] connect [$head_bterm getNet]
+        set head_net [odb::dbNet_create $block "scan_head_net_$clock"]
+        [$head_buffer findITerm Y] connect $head_net
+        $head_buffer setLocation $head_x $head_y
+        $head_buffer setPlacementStatus PLACED
     }
 
     # ORDER

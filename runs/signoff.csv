@@ -1,32 +1,47 @@
 name,figure,value
 fec_outer,bench_frame_cycles,3264
 fec_outer,bench_latency_cycles,15211
-fec_outer,cell_area_um2,3047.56
+fec_outer,cell_area_um2,3045.4
 fec_outer,core_area_um2,5314.12
 fec_outer,die_area_um2,5553.23
 fec_outer,excepted_endpoints,0
 fec_outer,exceptions,1
-fec_outer,hold_slack_ns,0.008513
+fec_outer,hold_slack_ns,0.010035
 fec_outer,period_ns,0.9298
-fec_outer,power_mw,5.42938
-fec_outer,setup_slack_ns,0.098364
+fec_outer,power_mw,5.40754
+fec_outer,setup_slack_ns,0.10058
 fec_outer,synth_cells,19146
 fec_outer,timed_endpoints,6415
-fec_outer,wire_length_um,99985.4
+fec_outer,wire_length_um,99999.4
+fec_outer_eco,added_or_moved_pct,0
+fec_outer_eco,bench_frame_cycles,3264
+fec_outer_eco,bench_latency_cycles,15211
+fec_outer_eco,cell_area_um2,3045.4
+fec_outer_eco,core_area_um2,5314.12
+fec_outer_eco,die_area_um2,5553.23
+fec_outer_eco,excepted_endpoints,0
+fec_outer_eco,exceptions,1
+fec_outer_eco,hold_slack_ns,0.010035
+fec_outer_eco,period_ns,0.8971
+fec_outer_eco,power_mw,5.5997
+fec_outer_eco,setup_slack_ns,0.089135
+fec_outer_eco,synth_cells,19146
+fec_outer_eco,timed_endpoints,6415
+fec_outer_eco,wire_length_um,99999.4
 fec_slice,bench_frame_cycles,3264
 fec_slice,bench_latency_cycles,15211
-fec_slice,cell_area_um2,5453.71
+fec_slice,cell_area_um2,5451.91
 fec_slice,core_area_um2,21836.3
 fec_slice,die_area_um2,22302.7
 fec_slice,excepted_endpoints,0
 fec_slice,exceptions,1
-fec_slice,hold_slack_ns,0.006085
+fec_slice,hold_slack_ns,0.005451
 fec_slice,period_ns,0.9298
-fec_slice,power_mw,32.8401
-fec_slice,setup_slack_ns,0.023625
+fec_slice,power_mw,32.8384
+fec_slice,setup_slack_ns,-0.003159
 fec_slice,synth_cells,30704
 fec_slice,timed_endpoints,29880
-fec_slice,wire_length_um,356580
+fec_slice,wire_length_um,350457
 fec_top,bench_frame_cycles,3264
 fec_top,bench_latency_cycles,15211
 fec_top,cell_area_um2,2830.31

@@ -1,0 +1,377 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# INPUTS
+set source_dir $::env(ECO_SOURCE)
+foreach name {6_final.odb 6_final.sdc 6_final.spef} {
+    if {![file exists $source_dir/$name]} {
+        utl::error FLW 960 "ECO input $source_dir/$name is missing."
+    }
+}
+foreach name {RCX_RULES FILL_CELLS DONT_USE_CELLS FASTROUTE_TCL HOLD_SLACK_MARGIN} {
+    if {![env_var_exists_and_non_empty $name]} {
+        utl::error FLW 961 "ECO needs $name."
+    }
+}
+
+file delete $::env(RESULTS_DIR)/5_route.odb
+
+# DATABASE AND CORNERS
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $source_dir/6_final.odb
+read_sdc $source_dir/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+proc eco_parasitics {spef} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc eco_slew_report {violators} {
+    set arguments [list -max_slew -scenes slow -digits 2 -no_line_splits]
+    if {$violators} {
+        lappend arguments -violators -max_count 1000000
+    }
+    sta::redirect_string_begin
+    report_check_types {*}$arguments
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] || [regexp {^-+$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)$} $line -> pin limit slew slack]} {
+            utl::error FLW 962 "Slew report line not understood: $line"
+        }
+        lappend pins [list $pin $slew $slack]
+    }
+    return $pins
+}
+
+proc eco_figures {label} {
+    set violators [eco_slew_report 1]
+    set worst [lindex [eco_slew_report 0] 0]
+    set figures [dict create \
+        slew_violations [llength $violators] \
+        worst_slew_ps [lindex $worst 1] \
+        worst_slew_pin [lindex $worst 0] \
+        hold_fast_ps [sta::worst_slack -min -scene fast] \
+        hold_violations [sta::endpoint_violation_count min] \
+        setup_slow_ps [sta::worst_slack -max -scene slow]]
+    utl::info FLW 963 [format "%s: %d slew violations at slow, worst %.1f ps at %s; hold at fast %.2f ps (%d endpoints under); setup at slow %.2f ps." \
+        $label [dict get $figures slew_violations] [dict get $figures worst_slew_ps] [dict get $figures worst_slew_pin] \
+        [dict get $figures hold_fast_ps] [dict get $figures hold_violations] [dict get $figures setup_slow_ps]]
+    return $figures
+}
+
+# BEFORE
+# The final report extracted 6_final.spef with the platform's OpenRCX rules,
+# as sign-off does. Extraction in this session waits until routing is done:
+# with an extraction ahead of detailed_route, the router's first pass on run
+# T7 stood at 750,000 violations at 60%, against 1,400 without it.
+eco_parasitics $source_dir/6_final.spef
+set before [eco_figures "Before the ECO"]
+
+# CELLS AND CONNECTIONS BEFORE
+remove_fillers
+proc eco_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set old_masters [dict create]
+set old_places [dict create]
+foreach inst [$block getInsts] {
+    dict set old_masters [$inst getName] [[$inst getMaster] getName]
+    dict set old_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+set old_pins [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set old_pins [$net getName] [eco_net_pins $net]
+}
+
+source $::env(FASTROUTE_TCL)
+log_cmd global_route -start_incremental
+
+# CLOCK BALANCE
+if {[info exists ::env(FEC_SLICE_VIEWS)]} {
+    source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
+}
+
+# INPUT PORT BUFFERS
+# Every input port meets a buffer first. A scan chain's head port can reach
+# its first flop directly when the stitcher put that flop beside the port
+# (run R8 of fec_slice, scan_in).
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![string match BUF* $master] && ![$iterm isOutputSignal]} {
+            lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {![llength $loads]} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads \
+        -buffer_name eco_port_ -net_name eco_port_net_
+    incr port_buffers
+}
+utl::info FLW 969 "$port_buffers input ports given a buffer."
+
+# SLEW, CAPACITANCE AND FANOUT
+# New nets are judged on wire-load estimates, which fall short of their
+# routed load (on run T7, 45 of 174 slew misses were left without a margin),
+# so repair aims 15% under the limits.
+log_cmd repair_design -verbose -slew_margin 15 -cap_margin 15
+
+# SETUP AT THE SLOW CORNER
+# Only Vt swaps and sizing, which keep the pins and most of the wiring.
+log_cmd repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup" \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+
+# HOLD AT THE FAST CORNER
+log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Endpoints that repair_timing leaves (RSZ-0064) get a delay cell in front
+# of the load pin, as long as setup at the slow corner has room for it.
+# insert_buffer appends a number to each name.
+set delay_cell HB1xp67_ASAP7_75t_R
+set setup_room 100.0
+set hold_cells 0
+set passed_over {}
+for {set round 0} {$round < 4} {incr round} {
+    set inserted 0
+    foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -slack_max 0] {
+        set pin [$end pin]
+        set name [get_full_name $pin]
+        if {$name in $passed_over} continue
+        set setup [get_property $pin slack_max]
+        if {$setup < $setup_room} {
+            utl::warn FLW 964 [format "Hold at %s left: %.1f ps of setup slack is too little for a delay cell." $name $setup]
+            lappend passed_over $name
+            continue
+        }
+        insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+            -buffer_name eco_hold_ -net_name eco_hold_net_
+        incr hold_cells
+        incr inserted
+    }
+    if {!$inserted} break
+}
+utl::info FLW 965 "$hold_cells $delay_cell cells put in front of hold endpoints."
+
+# LEGALIZATION
+# Every cell that the ECO left alone is locked, so only new and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $old_masters $name]} continue
+    if {[dict get $old_masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# New cells keep a site from their neighbours: beside two hold buffers the
+# router found no access point on two SI pins (DRT-1231, run R8 of fec_slice).
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $old_masters [$inst getName]]} {
+        lappend new_cells [get_cells [$inst getName]]
+    }
+}
+if {[llength $new_cells]} {
+    set_placement_padding -instances $new_cells -left 1 -right 1
+}
+log_cmd detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED CELLS AND NETS
+set added {}
+set resized {}
+set moved {}
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old_masters $name]} {
+        lappend added $inst
+    } elseif {[dict get $old_masters $name] ne [[$inst getMaster] getName]} {
+        lappend resized $inst
+    } elseif {[dict get $old_places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        lappend moved $inst
+    } else {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+set removed {}
+dict for {name master} $old_masters {
+    if {[$block findInst $name] eq "NULL"} {
+        lappend removed $name
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [eco_net_pins $net]} {
+        dict set changed_nets $name $net
+    }
+}
+utl::info FLW 966 [format "%d cells added, %d resized, %d moved, %d removed; %d nets to reroute." \
+    [llength $added] [llength $resized] [llength $moved] [llength $removed] [dict size $changed_nets]]
+
+# REROUTING
+# The router stops with DRT-1231 when a new cell takes the access point of a
+# neighbour's pin whose wire it keeps (run R8 of fec_slice, two SI pins beside
+# hold buffers). So the nets of every cell within 1 um of a changed cell are
+# routed again too.
+set ring [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set changed_boxes {}
+foreach inst [concat $added $resized $moved] {
+    set box [$inst getBBox]
+    lappend changed_boxes [list [expr {[$box xMin] - $ring}] [expr {[$box yMin] - $ring}] \
+        [expr {[$box xMax] + $ring}] [expr {[$box yMax] + $ring}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach changed $changed_boxes {
+        lassign $changed x_min y_min x_max y_max
+        if {[$box xMax] < $x_min || [$box xMin] > $x_max || [$box yMax] < $y_min || [$box yMin] > $y_max} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
+                dict set changed_nets [$net getName] $net
+                incr neighbours
+            }
+        }
+        break
+    }
+}
+utl::info FLW 977 "$neighbours nets of neighbouring cells routed again as well."
+dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_arguments {}
+append_env_var route_arguments dbProcessNode -db_process_node 1
+append_env_var route_arguments OR_SEED -or_seed 1
+append_env_var route_arguments OR_K -or_k 1
+append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_arguments -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
+# A second call computes every pin's access again, which a first one that
+# stopped on DRT-1231 lacked.
+if {[catch {detailed_route {*}$route_arguments} message]} {
+    utl::warn FLW 978 "Detailed routing stopped ($message); routing again."
+    log_cmd detailed_route {*}$route_arguments
+}
+
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_arguments
+    incr antenna_rounds
+}
+set route_violations [drt::detailed_route_num_drvs]
+if {![design_is_routed]} {
+    utl::error FLW 967 "Nets are left unrouted after the ECO."
+}
+
+# FILL AND SUPPLIES
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+log_cmd write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# AFTER
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/eco_after.spef
+eco_parasitics $::env(OBJECTS_DIR)/eco_after.spef
+set after [eco_figures "After the ECO"]
+
+# CHANGE LIST
+set changes_file $::env(RESULTS_DIR)/eco_changes.toml
+set out [open $changes_file w]
+puts $out "# Written by eco/base_fix.tcl from $source_dir/6_final.odb"
+puts $out "design = \"$::env(DESIGN_NAME)\""
+puts $out "added = \["
+foreach inst $added {
+    puts $out "  { name = \"[$inst getName]\", cell = \"[[$inst getMaster] getName]\" },"
+}
+puts $out "\]"
+puts $out "resized = \["
+foreach inst $resized {
+    set name [$inst getName]
+    puts $out "  { name = \"$name\", from = \"[dict get $old_masters $name]\", to = \"[[$inst getMaster] getName]\" },"
+}
+puts $out "\]"
+puts $out "removed = \["
+foreach name $removed {
+    puts $out "  { name = \"$name\", cell = \"[dict get $old_masters $name]\" },"
+}
+puts $out "\]"
+close $out
+
+# SUMMARY
+puts [format "%-28s %12s %12s" "" before after]
+puts [format "%-28s %12d %12d" "slew violations at slow" [dict get $before slew_violations] [dict get $after slew_violations]]
+foreach {key label} {worst_slew_ps "worst slew at slow, ps" hold_fast_ps "worst hold at fast, ps" setup_slow_ps "worst setup at slow, ps"} {
+    puts [format "%-28s %12.2f %12.2f" $label [dict get $before $key] [dict get $after $key]]
+}
+puts [format "%-28s %12d" "cells added" [llength $added]]
+puts [format "%-28s %12d" "cells resized" [llength $resized]]
+puts [format "%-28s %12d" "route violations" $route_violations]
+
+# CHECKS
+set failures {}
+if {[dict get $after slew_violations] > 0} {
+    lappend failures "[dict get $after slew_violations] slew violations at slow"
+}
+if {[dict get $after hold_fast_ps] < 0} {
+    lappend failures [format "hold at fast %.2f ps" [dict get $after hold_fast_ps]]
+}
+set setup_loss [expr {[dict get $before setup_slow_ps] - [dict get $after setup_slow_ps]}]
+if {$setup_loss > 5.0} {
+    lappend failures [format "setup at slow %.2f ps worse" $setup_loss]
+}
+if {$route_violations > 0} {
+    lappend failures "$route_violations routing violations"
+}
+if {[llength $failures]} {
+    utl::error FLW 968 "ECO left [join $failures {, }]; 5_4_eco.odb is not taken further."
+}
+file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
