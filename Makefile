@@ -94,8 +94,8 @@ VIEW_STAGE ?= 6_final
 
 .PHONY: slice-views outer-views
 ifeq ($(VIEW_STAGE),6_final)
-slice-views: slice-final
-outer-views: outer-final
+slice-views: eco-slice
+outer-views: eco-outer
 else
 slice-views: slice-place
 outer-views: outer-place
@@ -181,14 +181,14 @@ ci: model-test
 # The partitions are signed off first, since the top's run reads their
 # verdicts. The bump feed points are written from the routed top.
 .PHONY: signoff signoff-slice signoff-outer signoff-top bumps
-signoff-slice: slice-final
+signoff-slice: eco-slice
 	signoff run signoff/fec_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/fec_slice
-signoff-outer: outer-final
+signoff-outer: eco-outer
 	signoff run signoff/fec_outer.toml -j $(SIGNOFF_JOBS) --out build/signoff/fec_outer
-signoff-top: top-final bumps signoff-slice signoff-outer
+signoff-top: eco-top bumps signoff-slice signoff-outer
 	signoff run signoff/fec_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/fec_top
 
-bumps: top-final
+bumps: eco-top
 	BUMP_ODB=$(call results,fec_top)/6_final.odb BUMP_TOML=signoff/fec_top.bumps.toml \
 	openroad -no_splash -exit flow/bump_sources.tcl
 
@@ -276,28 +276,43 @@ cell-count:
 	python3 tools/cell_count.py $(COUNT_NETLIST) --liberty $$libs $$([ -f $$def ] && echo --def $$def)
 
 # TIMING ECO
-# eco-LEVEL takes the level's final database (6_final.odb of the flow
-# variant base, with its SDC and SPEF) through eco/base_fix.tcl, which writes
-# 5_route.odb of the variant eco. ORFS's own finishing stages then write the
-# final report, 6_final.odb and the GDS of that variant, and the base variant
-# keeps its database. ECO_HOME points the stage at another work area that
-# holds a level's results.
+# The last slew and hold misses are fixed on the routed database by
+# eco/base_fix.tcl, which also lines the clock chains up again on extracted
+# parasitics. It reads the router's final database, kept in pre_eco/, and
+# writes 5_route.odb of the flow variant eco, which ORFS's own stages take to
+# the final report and the GDS. Its 6_final files then replace the level's,
+# so that sign-off and the own checks read the ECO's result. A final database
+# newer than eco.done comes from a new routing run and is kept as pre_eco/.
 ECO_HOME ?= $(CURDIR)/build/flow
+ECO_FILES = 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc 6_final.def
 
 eco = base=$(ECO_HOME)/$(1)/results/asap7/$(1)/base; \
 	eco=$(ECO_HOME)/$(1)/results/asap7/$(1)/eco; \
-	mkdir -p $$eco && cp $$base/6_final.sdc $$eco/5_route.sdc && \
+	saved=$$base/pre_eco; \
+	if [ ! -f $$saved/6_final.odb ] || [ $$base/6_final.odb -nt $$base/eco.done ]; then \
+	mkdir -p $$saved && for file in $(ECO_FILES); do cp -p $$base/$$file $$saved/ || exit 1; done; fi && \
+	mkdir -p $$eco && cp $$saved/6_final.sdc $$eco/5_route.sdc && \
 	$(call orfs,$(1)) WORK_HOME=$(ECO_HOME)/$(1) FLOW_VARIANT=eco \
-	run RUN_SCRIPT=$(CURDIR)/eco/base_fix.tcl ECO_SOURCE=$$base RUN_LOG_NAME_STEM=5_4_eco && \
-	$(call orfs,$(1)) WORK_HOME=$(ECO_HOME)/$(1) FLOW_VARIANT=eco do-finish do-gds
+	run RUN_SCRIPT=$(CURDIR)/eco/base_fix.tcl ECO_SOURCE=$$saved RUN_LOG_NAME_STEM=5_4_eco && \
+	$(call orfs,$(1)) WORK_HOME=$(ECO_HOME)/$(1) FLOW_VARIANT=eco do-finish do-gds && \
+	for file in $(ECO_FILES); do cp -p $$eco/$$file $$base/$$file || exit 1; done && \
+	touch $$base/eco.done
+
+ECO_INPUTS = eco/base_fix.tcl eco/clock_balance.tcl
+$(call results,fec_slice)/eco.done: $(call results,fec_slice)/6_final.odb $(ECO_INPUTS)
+	$(call eco,fec_slice)
+$(call results,fec_outer)/eco.done: $(call results,fec_outer)/6_final.odb $(ECO_INPUTS)
+	$(call eco,fec_outer)
+$(call results,fec_top)/eco.done: $(call results,fec_top)/6_final.odb $(ECO_INPUTS)
+	$(call eco,fec_top)
 
 .PHONY: eco-slice eco-outer eco-top
 eco-slice: slice-final
-	$(call eco,fec_slice)
+	$(MAKE) --no-print-directory $(call results,fec_slice)/eco.done
 eco-outer: outer-final
-	$(call eco,fec_outer)
+	$(MAKE) --no-print-directory $(call results,fec_outer)/eco.done
 eco-top: top-final
-	$(call eco,fec_top)
+	$(MAKE) --no-print-directory $(call results,fec_top)/eco.done
 
 # TIMING ECO TRIAL
 # Sizing, Vt swap and buffering on a copy of a level's routed database at a
@@ -324,3 +339,27 @@ trial-eco:
 	FEC_LINE_PERIOD=$(TRIAL_LINE_PERIOD) FEC_AXI_PERIOD=$(TRIAL_AXI_PERIOD) \
 	TRIAL_DATABASE=$(TRIAL_HOME)/base.odb TRIAL_SLOW_SPEF=$(TRIAL_SLOW_SPEF) TRIAL_FAST_SPEF=$(TRIAL_FAST_SPEF) \
 	run RUN_SCRIPT=$(CURDIR)/eco/trial.tcl RUN_LOG_NAME_STEM=trial
+
+# TIMING ECO, ROUND 1
+# Round 1 meets the raised line clock on a copy of each partition's routed
+# base database (eco/round1.tcl), in the flow variant eco1 of a work area
+# under build/eco1/. ORFS's own stages then write that variant's final
+# report, 6_final files and GDS, and the base results stay as they are.
+ECO1_LINE_PERIOD ?= 897.1
+ECO1_AXI_PERIOD ?= 1794.2
+ECO1_THREADS ?= 4
+
+eco1 = home=$(CURDIR)/build/eco1/$(1); base=$(CURDIR)/$(call results,$(1)); \
+	mkdir -p $$home/start $$home/results/asap7/$(1)/eco1 && \
+	for file in 6_final.odb 6_final.spef; do cp -p $$base/$$file $$home/start/ || exit 1; done && \
+	$(call orfs,$(1)) WORK_HOME=$$home FLOW_VARIANT=eco1 NUM_CORES=$(ECO1_THREADS) \
+	FEC_LINE_PERIOD=$(ECO1_LINE_PERIOD) FEC_AXI_PERIOD=$(ECO1_AXI_PERIOD) \
+	run RUN_SCRIPT=$(CURDIR)/eco/round1.tcl ECO_SOURCE=$$home/start RUN_LOG_NAME_STEM=5_4_round1 && \
+	$(call orfs,$(1)) WORK_HOME=$$home FLOW_VARIANT=eco1 NUM_CORES=$(ECO1_THREADS) \
+	FEC_LINE_PERIOD=$(ECO1_LINE_PERIOD) FEC_AXI_PERIOD=$(ECO1_AXI_PERIOD) do-finish do-gds
+
+.PHONY: eco1-slice eco1-outer
+eco1-slice: eco-slice
+	$(call eco1,fec_slice)
+eco1-outer: eco-outer
+	$(call eco1,fec_outer)

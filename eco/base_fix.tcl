@@ -245,35 +245,6 @@ utl::info FLW 966 [format "%d cells added, %d resized, %d moved, %d removed; %d 
     [llength $added] [llength $resized] [llength $moved] [llength $removed] [dict size $changed_nets]]
 
 # REROUTING
-# The router stops with DRT-1231 when a new cell takes the access point of a
-# neighbour's pin whose wire it keeps (run R8 of fec_slice, two SI pins beside
-# hold buffers). So the nets of every cell within 1 um of a changed cell are
-# routed again too.
-set ring [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-set changed_boxes {}
-foreach inst [concat $added $resized $moved] {
-    set box [$inst getBBox]
-    lappend changed_boxes [list [expr {[$box xMin] - $ring}] [expr {[$box yMin] - $ring}] \
-        [expr {[$box xMax] + $ring}] [expr {[$box yMax] + $ring}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    foreach changed $changed_boxes {
-        lassign $changed x_min y_min x_max y_max
-        if {[$box xMax] < $x_min || [$box xMin] > $x_max || [$box yMax] < $y_min || [$box yMin] > $y_max} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
-                dict set changed_nets [$net getName] $net
-                incr neighbours
-            }
-        }
-        break
-    }
-}
-utl::info FLW 977 "$neighbours nets of neighbouring cells routed again as well."
 dict for {name net} $changed_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
