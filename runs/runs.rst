@@ -243,6 +243,50 @@ at FF.
      - 0 (router), LVS 0
      - not counted
      - not counted
+   * - R7
+     - ``fec_outer``
+     - flow of ``95aa65e``, RTL ``f3f1a28``
+     - routed, GDS, sign-off PASS
+     - +100.6
+     - 0
+     - +10.0
+     - 0
+     - 0 (router), LVS 0
+     - 19,554
+     - 3,045
+   * - R8
+     - ``fec_slice``
+     - flow of ``95aa65e``, RTL ``f3f1a28``
+     - routed, GDS, sign-off FAIL: setup by 3.2 ps, no buffer on ``scan_in``
+     - -3.2
+     - -3.2
+     - +5.5
+     - 0 (after ten rounds)
+     - 0 (router), LVS 0
+     - 34,568
+     - 5,452 + 7,022
+   * - T8
+     - ``fec_top``
+     - flow of ``95aa65e`` and ``b5888aa``, views of R8 and R7
+     - routed, GDS, sign-off FAIL (open items in ``signoff/pending``); ECO stage refused by its own checks
+     - -112.3 (func, ``u_tx_framer.row_data``)
+     - -2,462 (func, SS)
+     - -30.7
+     - 0 (after 20 rounds; 666 after five on the placement)
+     - 0 (router), LVS 0
+     - 20,926
+     - not counted
+   * - E1
+     - ``fec_slice``, ``fec_outer``
+     - ``eco/round1.tcl`` on R8 and R7 at 897.1 ps
+     - sign-off FAIL (slice: ``scan_in``), PASS (outer)
+     - +10.1; +89.1
+     - 0; 0
+     - +7.2; +10.0
+     - no routing
+     - 0 (router)
+     - 5 Vt swaps; none
+     - unchanged
 
 Records
 -------
@@ -260,3 +304,9 @@ Records
 - ``second_routing.rst``: every level built again from an empty build
   folder: both partitions signed off, and the top's tree, global route and
   repair on the routed views.
+- ``trial_eco.rst``: the trial ECO at 897.1 ps on R6, R5 and T7.
+- ``third_routing.rst``: every level built again with the turned scan
+  chains; the top's channel, slice clock branches, east scan ports and bump
+  straps (T8), and the base ECO stage on T8 and R8.
+- ``eco_round1.rst``: the first ECO round of the OTU3e2 revision on the
+  partitions (E1).

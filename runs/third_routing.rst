@@ -186,3 +186,60 @@ router. The round of the OTU3e2 revision met the same stop when it buffered
 ``scan_in`` on this database. R8 therefore stays as routed, with its two
 misses in ``signoff/pending``, and the stitcher's head-port buffer takes the
 port miss away at the next build of the slice.
+
+Sign-off of T8
+~~~~~~~~~~~~~~
+
+Sign-off ran on T8's routed database, with R8 and R7 behind it, at eight
+jobs in 56 minutes (DRC alone 3,374 s)::
+
+    SIGNOFF FAIL fec_top (not signed off): 23 passed; failed: macros, ir, slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+DRC (no judged marker), LVS, routing, the grid, crossings, equivalence, the
+bench, gate-level simulation, coverage (99.93% of lines, 98.79% of branches),
+mutants (27 of 30, 19 of 20) and power (149.1 mW over all levels) pass. The
+failing items, each now a row in ``signoff/pending``::
+
+    fail slew/func/SS: 13 pins over; worst scan_out[4] 0.6553 ns (at most 0.32), u_crossbar.u_funnel.g_block[3].held[0]$_DFF_P_/CLK 0.571 ns (at most 0.32)
+    fail setup/func/SS: -0.11229 ns (at least 0), u_tx_framer.data_valid[1]$_DFF_P_/QN to u_tx_framer.row_data[77]$_DFF_P_/D; 100 of 7881 endpoints miss
+    fail pulse_width/func/SS: -0.17343 ns (at least 0), u_crossbar.u_funnel.g_block[3].held[0]$_DFF_P_/CLK; 4 of 3266 endpoints miss
+    fail hold/func/FF: -0.030706 ns (at least 0), u_crossbar.xb_sram[5]$_DFF_P_/QN to u_slice1/xb_sram[2]; 258 of 7881 endpoints miss
+    fail port_skew/func/SS/clk: 0.065278 ns (at most 0.04649), u_tx_framer.tx_data[22]$_SDFF_PN0_/CLK at 0.7207, mean 0.6554
+    fail slew/func/TT: 564.28 ps (at most 60), u_crossbar.u_funnel.g_block[3].held[0]$_DFF_P_/CLK; 10 of 3266 pins over
+    fail lef/fec_slice: 12 differences from the LEF that the layout was made with
+    fail drop/VSS: 2.2043 % (at most 2), 15.4 mV at u_slice3 (406.407, 105.345)
+    fail fec_slice: build/signoff/fec_slice/report.json says FAIL
+
+VDD drops 1.64% (11.5 mV, inside ``u_slice0``). With both rails fed at 162
+points, VSS fell from 2.74% to 2.20%, and its worst point is still inside
+``u_slice3``, the east end, while VDD's is at the west end, so the remaining
+difference lies in how each rail reaches the mirrored slices, which has not
+been read yet. The scan setup and output-budget misses of T7 are gone.
+
+The run took its figures from a copy of the sign-off configuration that
+pointed at the database kept before the ECO stage, and was not recorded in
+``runs/signoff.csv``.
+
+Own checks on R8, R7 and T8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan targets (``make check-targets``)
+     - pass at every level; channel 11.90 um, utilization 55.8% and 56.3% on
+       the placed partitions, SLVT 0.3%, 0.2% and 0.7% after routing
+   * - clock arrival across levels (``make check-skew``)
+     - fail: each slice's mean within 36.5 to 44.5 ps of the top's at SS
+       (met), but +155.5 ps at SS and +119.9 ps at FF between
+       ``u_rx_framer.wr_data[95]`` and ``u_slice2``, since the top's own
+       registers spread from 595 to 880 ps; ``axi_clk`` 58.8 ps ahead
+   * - flat timing (``make flat-timing``)
+     - fail: func setup -112.3 ps at SS (tx framer), hold -37.4 ps at FF and
+       -1.0 ps at SS into ``u_slice1/xb_sram_in[2]``, shift the same hold
+   * - scan shift and capture simulation (``make scan-sim``)
+     - pass at every level, 0 wrong bits, 155 clock gates
+   * - four-state simulation
+     - not run on these databases
