@@ -83,7 +83,7 @@ failing test.
 | power on the workload, SRAMs at 1.5 mW or more | reported | `fec_outer` 5.41 mW; `fec_slice` 32.84 mW, of which 22.83 mW SRAM; `fec_top` 149.1 mW over all levels | R7, R8, T8 |
 | mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (`fec_outer` run), 29 of 30 and 19 of 20 (`fec_slice` run), 27 of 30 and 19 of 20 (`fec_top` run) | R7, R8, T8 |
 | coverage | 90% of lines and branches | 99.93% of lines, 98.79% of branches (`fec_top` run) | T8 |
-| CI time | 180 minutes at most | 14 minutes on a loaded 15-core machine | CI of `9c25b90` |
+| CI time | 180 minutes at most | 13 minutes on a loaded 15-core machine | CI of `e80a977` |
 
 The project's own checks, on the runs above: the scan shift and capture
 simulation passes on the routed netlists of every level (the top's six chains
