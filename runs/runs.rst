@@ -257,7 +257,7 @@ at FF.
    * - R8
      - ``fec_slice``
      - flow of ``95aa65e``, RTL ``f3f1a28``
-     - routed, GDS, sign-off FAIL: setup by 3.2 ps, no buffer on ``scan_in``
+     - routed, GDS, sign-off OPEN: setup by 3.2 ps, no buffer on ``scan_in``
      - -3.2
      - -3.2
      - +5.5

@@ -185,7 +185,15 @@ of all neighbouring cells were routed again and after a second call of the
 router. The round of the OTU3e2 revision met the same stop when it buffered
 ``scan_in`` on this database. R8 therefore stays as routed, with its two
 misses in ``signoff/pending``, and the stitcher's head-port buffer takes the
-port miss away at the next build of the slice.
+port miss away at the next build of the slice. With the two misses as
+pending rows, R8's second sign-off ended::
+
+    SIGNOFF OPEN fec_slice (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's IR check takes each partition's power from the partition's
+sign-off report, so a partition's sign-off must not run beside the top's: one
+top run that overlapped the slice's read the slices at 0 W and found 1.00%
+of drop. It was stopped and run again.
 
 Sign-off of T8
 ~~~~~~~~~~~~~~
