@@ -268,7 +268,7 @@ at FF.
    * - T8
      - ``fec_top``
      - flow of ``95aa65e`` and ``b5888aa``, views of R8 and R7
-     - routed, GDS, sign-off FAIL (open items in ``signoff/pending``); ECO stage refused by its own checks
+     - routed, GDS, sign-off OPEN (every miss in ``signoff/pending``); ECO stage refused by its own checks
      - -112.3 (func, ``u_tx_framer.row_data``)
      - -2,462 (func, SS)
      - -30.7

@@ -198,10 +198,12 @@ of drop. It was stopped and run again.
 Sign-off of T8
 ~~~~~~~~~~~~~~
 
-Sign-off ran on T8's routed database, with R8 and R7 behind it, at eight
-jobs in 56 minutes (DRC alone 3,374 s)::
+Sign-off ran on T8's routed database, with R8 and R7 behind it. The first
+run (eight jobs, 56 minutes, DRC alone 3,374 s) failed on the items below,
+which then became pending rows, and the recorded run at 14 jobs (37
+minutes) ended::
 
-    SIGNOFF FAIL fec_top (not signed off): 23 passed; failed: macros, ir, slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN fec_top (not signed off): 23 passed; open: macros, ir, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 DRC (no judged marker), LVS, routing, the grid, crossings, equivalence, the
 bench, gate-level simulation, coverage (99.93% of lines, 98.79% of branches),
@@ -224,9 +226,9 @@ points, VSS fell from 2.74% to 2.20%, and its worst point is still inside
 difference lies in how each rail reaches the mirrored slices, which has not
 been read yet. The scan setup and output-budget misses of T7 are gone.
 
-The run took its figures from a copy of the sign-off configuration that
-pointed at the database kept before the ECO stage, and was not recorded in
-``runs/signoff.csv``.
+The first run read the database kept before the ECO stage through a copy of
+the sign-off configuration; the recorded run read the same database in the
+level's own results, since the ECO stage had not replaced it.
 
 Own checks on R8, R7 and T8
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -22,8 +22,9 @@ at the base clock and again at 897.1 ps after the first ECO round of the
 OTU3e2 revision (run E1). `fec_slice` (run R8) ends `SIGNOFF OPEN`: it misses
 setup by 3.2 ps on one path and has no buffer on `scan_in`; E1 meets 897.1 ps on it with five Vt
 swaps but keeps the port miss. The top (run T8) is routed with a GDS and its
-sign-off fails on slew, setup, hold, clock skew and slew at one funnel leaf,
-the slice abstract it was floorplanned with, and VSS drop (2.20% against 2%).
+sign-off ends `SIGNOFF OPEN` (23 groups pass, DRC and LVS among them): slew,
+setup, hold, clock skew and slew at one funnel leaf, the slice abstract it
+was floorplanned with, and VSS drop (2.20% against 2%) are open.
 Each open item stands as a row in `signoff/pending` with its cause and next
 step, and [runs/third_routing.rst](runs/third_routing.rst) gives the paths.
 
