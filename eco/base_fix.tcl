@@ -7,7 +7,7 @@ foreach name {6_final.odb 6_final.sdc 6_final.spef} {
         utl::error FLW 960 "ECO input $source_dir/$name is missing."
     }
 }
-foreach name {RCX_RULES FILL_CELLS DONT_USE_CELLS FASTROUTE_TCL HOLD_SLACK_MARGIN} {
+foreach name {RCX_RULES FILL_CELLS DONT_USE_CELLS FASTROUTE_TCL HOLD_SLACK_MARGIN GLOBAL_ROUTE_ARGS} {
     if {![env_var_exists_and_non_empty $name]} {
         utl::error FLW 961 "ECO needs $name."
     }
@@ -114,8 +114,36 @@ foreach net [$block getNets] {
     }
 }
 
+# ROUTING MODE
+# By default the changed nets are routed again in an incremental global
+# route and the other nets keep their wires and guides. On run T9 of the top
+# that incremental route did not end (15 minutes with 3,105 hold buffers),
+# as the flow's own did after repair on runs T9 to T11. With
+# ECO_FRESH_ROUTE = 1, every net gets a global route from scratch after the
+# repairs and every wire is routed again, as a full detailed route.
+set fresh_route [expr {[info exists ::env(ECO_FRESH_ROUTE)] && $::env(ECO_FRESH_ROUTE)}]
 source $::env(FASTROUTE_TCL)
-log_cmd global_route -start_incremental
+# A fresh route allows congestion, as the top's routes after repair do
+# (flow/fec_top/grt_repair.tcl), and reports the gcells left over capacity;
+# the detailed router then has to clear them.
+proc eco_fresh_global_route {label} {
+    set report $::env(REPORTS_DIR)/congestion_eco_$label.rpt
+    file delete $report
+    log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion -congestion_report_file $report
+    if {[file exists $report]} {
+        set in [open $report]
+        set overflows [regexp -all {violation type:} [read $in]]
+        close $in
+        if {$overflows} {
+            utl::warn FLW 1045 "$overflows gcells left over capacity after the ECO's $label route, listed in $report."
+        }
+    }
+}
+if {$fresh_route} {
+    utl::info FLW 1043 "Fresh routing: every net is routed again, globally and in detail, once the repairs are done."
+} else {
+    log_cmd global_route -start_incremental
+}
 
 # CLOCK BALANCE
 if {[info exists ::env(FEC_SLICE_VIEWS)]} {
@@ -198,8 +226,12 @@ utl::info FLW 965 "$hold_cells $delay_cell cells put in front of hold endpoints.
 # The global routes of the nets changed so far are brought up to date first,
 # since repair_design builds its trees from them (RSZ-0074 otherwise).
 if {[llength [$block getInsts]] > $cells_before_hold} {
-    log_cmd global_route -end_incremental
-    log_cmd global_route -start_incremental
+    if {$fresh_route} {
+        eco_fresh_global_route hold
+    } else {
+        log_cmd global_route -end_incremental
+        log_cmd global_route -start_incremental
+    }
     log_cmd repair_design -verbose -slew_margin $slew_margin -cap_margin $slew_margin
     log_cmd repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup" \
         -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
@@ -353,8 +385,15 @@ proc eco_restore_wires {held_wires changed_nets} {
 
 set route_violations 0
 if {$reroute} {
-    log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-    eco_restore_wires $held_wires $changed_nets
+    if {$fresh_route} {
+        eco_fresh_global_route final
+        dict for {name wire} $held_wires {
+            odb::dbWire_destroy $wire
+        }
+    } else {
+        log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+        eco_restore_wires $held_wires $changed_nets
+    }
     set cleared {}
     for {set attempt 1} {1} {incr attempt} {
         if {![catch {detailed_route {*}$route_arguments} message]} {
@@ -371,8 +410,11 @@ if {$reroute} {
             utl::error FLW 998 "Detailed routing stopped ($message) after $attempt attempts; pins without access: $pins."
         }
         # Each net is connected afresh inside an incremental global route,
-        # so that it gets new guides as well as losing its wires.
-        global_route -start_incremental
+        # so that it gets new guides as well as losing its wires. After a
+        # fresh route every net has its guides already.
+        if {!$fresh_route} {
+            global_route -start_incremental
+        }
         foreach pin $fresh {
             lappend cleared $pin
             set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
@@ -393,7 +435,9 @@ if {$reroute} {
                 }
             }
         }
-        global_route -end_incremental
+        if {!$fresh_route} {
+            global_route -end_incremental
+        }
         utl::warn FLW 978 "Detailed routing stopped ($message); wires of the cells at [join $fresh {, }] removed, routing again."
     }
 }

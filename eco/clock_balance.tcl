@@ -107,6 +107,34 @@ proc eco_slice_gap {} {
     return [expr {[mean_clock_arrival clk slow] - $arrival / $count - [lindex $words 1]}]
 }
 
+# The mean arrival of fec_outer's registers at the slow corner: the arrival
+# at its clock pin plus the insertion delay that its view gives.
+proc eco_outer_arrival {} {
+    set inst [[ord::get_db_block] findInst u_outer]
+    if {$inst eq "NULL"} {
+        utl::error FLW 1033 "No u_outer in the layout."
+    }
+    if {![info exists ::env(FEC_OUTER_VIEWS)]} {
+        utl::error FLW 1034 "FEC_OUTER_VIEWS is not set."
+    }
+    set latency_file $::env(FEC_OUTER_VIEWS)/fec_outer_slow.latency
+    if {![file exists $latency_file]} {
+        utl::error FLW 1034 "Cannot read $latency_file."
+    }
+    set in [open $latency_file]
+    set words [split [string trim [read $in]]]
+    close $in
+    if {[llength $words] != 2 || ![string is double -strict [lindex $words 1]]} {
+        utl::error FLW 1034 "Cannot read $latency_file."
+    }
+    set pin [get_pins u_outer/clk]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times clk slow]} {
+        utl::error FLW 1035 "No slow arrival of clk at u_outer/clk."
+    }
+    return [expr {[sta::time_sta_ui [dict get $times clk slow]] + [lindex $words 1]}]
+}
+
 # MEASURE
 # Every figure is read before the first change: a changed net loses its
 # extracted parasitics, so later readings would see it without wire. One
@@ -118,6 +146,7 @@ sta::worst_slack_cmd max
 set clk_mean [mean_clock_arrival clk slow]
 set axi_mean [mean_clock_arrival axi_clk slow]
 set slice_gap [eco_slice_gap]
+set outer_arrival [eco_outer_arrival]
 
 # FREE TREE BRANCHES AND GATED TREES
 # Routing moves the long upper nets of the free tree and the gated trees by
@@ -160,22 +189,51 @@ foreach delay $delays {
     fec_input_delay {*}$delay
 }
 
-# AXI CLOCK
-set axi_gap [expr {$clk_mean + $total_shift - $axi_mean}]
-set axi_stages [expr {int(round($axi_gap / $stage_delay))}]
-lappend ::eco_clock_nets {*}[eco_resize_chain axi_clk_balance axi_clk_balance_%d_net $axi_stages]
+# FEC_OUTER
+# The tree step clocks fec_outer's pin early by the insertion delay in its
+# view, against the top's registers as estimated then. Routing moved the
+# top's register tree and not fec_outer's short branch: on run T9 the
+# outer's registers were about 250 ps ahead of the top's at FF after
+# routing, and its status outputs missed hold by 177 ps at 1,120 endpoints.
+# Its pin gets BUFx4 stages when its registers are early. The chain in
+# front of the top's whole tree, changed below, moves both alike.
+set outer_gap [expr {$clk_mean + $total_shift - $outer_arrival}]
+set outer_stages [expr {$outer_gap > 12.0 ? int(round($outer_gap / $stage_delay)) : 0}]
+utl::info FLW 1036 [format "fec_outer: registers at about %.1f ps, the top's at %.1f ps, %+d stages." \
+    $outer_arrival [expr {$clk_mean + $total_shift}] $outer_stages]
+if {$outer_stages > 0} {
+    fec_input_delay u_outer clk $outer_stages
+}
 
 # SLICE BRANCHES
 # A positive gap means the slices are early: the slice chain grows, or the
-# top's chain shrinks, whichever the tree step built.
+# top's chain shrinks, whichever the tree step built. The top's chain drives
+# the top's registers and fec_outer alike, so a change there moves the
+# target of axi_clk too. It keeps at least one stage.
 set slice_gap [expr {$slice_gap + $total_shift}]
 set slice_stages [expr {int(round($slice_gap / $stage_delay))}]
+set top_shift 0.0
 if {[llength [eco_chain clkbuf_slice_delay]]} {
     lappend ::eco_clock_nets {*}[eco_resize_chain clkbuf_slice_delay clk_slice_delay_%d $slice_stages]
 } elseif {[llength [eco_chain clkbuf_top_delay]]} {
-    lappend ::eco_clock_nets {*}[eco_resize_chain clkbuf_top_delay clk_top_delay_%d [expr {-$slice_stages}]]
+    set top_stages [expr {-$slice_stages}]
+    set top_length [llength [eco_chain clkbuf_top_delay]]
+    if {$top_stages < 1 - $top_length} {
+        utl::warn FLW 1037 [format "Slices are %.1f ps early and the top's chain has only %d stages: %d taken out." \
+            $slice_gap $top_length [expr {$top_length - 1}]]
+        set top_stages [expr {1 - $top_length}]
+        set slice_stages [expr {-$top_stages}]
+    }
+    lappend ::eco_clock_nets {*}[eco_resize_chain clkbuf_top_delay clk_top_delay_%d $top_stages]
+    set top_shift [expr {$top_stages * $stage_delay}]
 } elseif {$slice_stages != 0} {
     utl::error FLW 975 [format "Slices are %.1f ps from the top's mean and there is no delay chain to change." $slice_gap]
 }
-utl::info FLW 976 [format "Routed clock balance: top registers %+.1f ps by %d branch and gate chains; axi_clk %.1f ps behind clk, %+d stages; slices %.1f ps from the top's mean, %+d stages." \
-    $total_shift [llength $delays] $axi_gap $axi_stages $slice_gap $slice_stages]
+
+# AXI CLOCK
+set axi_gap [expr {$clk_mean + $total_shift + $top_shift - $axi_mean}]
+set axi_stages [expr {int(round($axi_gap / $stage_delay))}]
+lappend ::eco_clock_nets {*}[eco_resize_chain axi_clk_balance axi_clk_balance_%d_net $axi_stages]
+
+utl::info FLW 976 [format "Routed clock balance: top registers %+.1f ps by %d branch and gate chains; slices %.1f ps from the top's mean, %+d stages; axi_clk %.1f ps behind clk, %+d stages." \
+    $total_shift [llength $delays] $slice_gap $slice_stages $axi_gap $axi_stages]

@@ -61,11 +61,12 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/fec_top/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/fec_top/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# Clock nets route on M4 and above, the platform's setting. On run T9 with M5
-# and above, the first global route took 308 s, but the incremental route after
-# slew repair had not ended 45 minutes later and the run was stopped. The
-# routed clock is lined up again on extracted parasitics by the ECO stage.
-export MIN_CLK_ROUTING_LAYER = M4
+# Clock nets route on M5 and above. On run T9 the incremental global route
+# after slew repair did not end with this setting, and M4 was tried; that
+# route is gone (grt_repair.tcl). On T12's tree the first global route with
+# clock nets on M4, M5 and M6 and above gave setup -442, -281 and -380 ps
+# and slew misses at 357, 211 and 209 pins.
+export MIN_CLK_ROUTING_LAYER = M5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
@@ -88,6 +89,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)/fec_top/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FEC_POST_TREE_TCL = $(FLOW_DIR)/fec_top/gate_balance.tcl $(FLOW_DIR)/fec_top/slice_clocks.tcl
 export FEC_SLICE_VIEWS ?= $(SLICE_VIEWS)
+export FEC_OUTER_VIEWS ?= $(OUTER_VIEWS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export FEC_BALANCE_CLOCK = axi_clk:clk
 # The partitions' clock pins stand two M5 tracks from their neighbours, which
@@ -117,5 +119,14 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fec_top/fastroute.tcl
 # The floorplan stores the layer settings; they are given again ahead of
 # global routing, so that a change reaches a run restarted from the tree.
 export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)
+# The flow's own repair after global routing reroutes the changed nets in an
+# incremental global route, which did not end on runs T9 to T11. Repair runs
+# in grt_repair.tcl instead, each step followed by a global route of every
+# net.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fec_top/grt_repair.tcl
+# The ECO stage routes every net again after its repairs, for the same
+# reason (its incremental route on T9 did not end either).
+export ECO_FRESH_ROUTE = 1
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/fec_top/final_rc.tcl

@@ -1,0 +1,203 @@
+Fifth routing pass
+==================
+
+This pass rebuilt both partitions from a clean checkout to see whether main
+gives the signed-off databases (C1), found why the top's clock comes out
+far later after routing than the tree step estimates, and built the top
+again on R9's and R7's views (T12) with a new repair step after global
+routing and a new routing mode for the ECO stage. The RTL is that of
+``f3f1a28``.
+
+Clean rebuild of the partitions (C1)
+------------------------------------
+
+A clean clone of ``cf5fc30`` with an empty ``build/`` ran::
+
+    make NUM_CORES=8 signoff-slice
+    make NUM_CORES=8 signoff-outer
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``fec_slice``: R9
+     - ``fec_slice``: C1
+     - ``fec_outer``: R7
+     - ``fec_outer``: C1
+   * - final netlist and DEF
+     - 
+     - byte for byte R9's
+     - 
+     - differ from R7's
+   * - verdict
+     - PASS, 28 groups
+     - PASS, 28 groups
+     - PASS, 27 groups
+     - PASS, 27 groups
+   * - setup slack, SS
+     - +16.6 ps
+     - +16.6 ps
+     - +100.6 ps
+     - +98.5 ps
+   * - hold slack, FF
+     - +5.0 ps
+     - +5.0 ps
+     - +10.0 ps
+     - +3.5 ps
+   * - power
+     - 32.91 mW
+     - 32.91 mW
+     - 5.41 mW
+     - 5.41 mW
+   * - wire
+     - 
+     - 349,760 um
+     - 99,999 um
+     - 100,010 um
+   * - time, flow and sign-off
+     - 
+     - 102 min 53 s
+     - 
+     - 42 min 23 s
+
+The slice's rebuild is R9. The outer's synthesis, floorplan and placement
+logs match R7's, and its tree step differs from the first clustering on:
+R7's logs from the tree on read ``Using 4 thread(s)``, while the Makefile
+runs eight, and the tree builder's clustering depends on the thread count
+(R7 chose clusters of 10, the rebuild clusters of 20). R7 is therefore not
+what main builds; the rebuild passes sign-off as well, with 6.5 ps less
+hold slack. A top that is to come out of one clean build must read the
+rebuilt outer's views.
+
+Why the top's clock is late after routing
+-----------------------------------------
+
+On every top so far the registers' clock arrived much later after routing
+than the tree step estimated (T8: 661 ps at the tree step, 717 ps routed;
+T9: 584 ps at FF against 374 ps), while the compact delay chains of
+``axi_clk`` and the slices and the short branch to ``fec_outer`` did not
+move. We read T12's tree after a first global route with clock nets on M4
+and above. The worst hold path there ran from ``axi_clk`` into ``clk``::
+
+    clkbuf_regs_0_clk/Y (BUFx8_ASAP7_75t_L)       98.3  284.3
+    clkbuf_0_clk_regs/Y (BUFx8_ASAP7_75t_L)       61.7  346.0
+    clkbuf_1_1_0_clk_regs/Y (BUFx12_ASAP7_75t_L) 146.6  492.6
+    ...
+    u_regfile.clear_seen[1]$_DFF_P_/CLK                 631.0
+    slack (VIOLATED)                                   -210.6
+
+The net ``clknet_0_clk_regs`` joins a buffer at the south-west corner of
+``fec_outer`` (190.6, 224.1) to two loads at (179.7, 223.8) and
+(270.3, 224.1), about 90 um apart. Its global route ran north over
+``fec_outer`` to y = 289 um, back down along the crowded band between the
+slices and ``fec_outer`` in steps of M4 and M5, and up and over again to
+x = 270 um: about 350 um of wire. With clock nets on M6 and M7 only, the
+route still wandered over ``fec_outer`` between y = 226 and 292 um, where
+M6 is shared with the partition's straps. The tree step places the trunk
+by the sinks' Steiner tree and cannot see that the direct way is full.
+
+Trial global routes of T12's tree, one session each, same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock layers
+     - setup, SS
+     - hold, FF
+     - slew misses
+     - clk mean at SS
+     - ``fec_outer`` pin, SS
+     - slice pins, SS
+   * - M4 to M7
+     - -441.7 ps (181)
+     - -210.6 ps (1,214)
+     - 357
+     - 817.4 ps
+     - 463.3 ps
+     - 550 to 557 ps
+   * - M5 to M7
+     - -281.0 ps (181)
+     - -190.9 ps (1,336)
+     - 211
+     - 767.6 ps
+     - 383.1 ps
+     - 462 to 491 ps
+   * - M6 to M7
+     - -380.4 ps (170)
+     - -173.2 ps (1,429)
+     - 209
+     - 775.4 ps
+     - 497.0 ps
+     - 527 to 546 ps
+
+The tree step had put the top's registers at 611 ps. The top now routes its
+clock nets on M5 and above, and lines the chains up on the first global
+route (below).
+
+fec_top (T12)
+-------------
+
+T12 ran from synthesis on R9's and R7's views. The tree step lined the
+gated trees up and delayed the top's tree by five stages against the
+slices, as on T8::
+
+    [INFO FLW-0958] Top tree delayed by 5 stages of 27.6 ps: slices -137.2 ps from the top's mean before, -2.5 ps after.
+    [INFO FLW-0934] axi_clk delayed by 22 buffers of 24.5 ps: 545.0 ps behind clk before, 6.6 ps after.
+
+Global routing changed in three ways.
+
+Repair with fresh routes (``flow/fec_top/grt_repair.tcl``)
+    The flow's repair after global routing reroutes the changed nets in an
+    incremental global route, which did not end on T9 to T11. The flow now
+    routes once, and the hook repairs and then routes every net again from
+    scratch. On T12 the route after slew repair ended its 30 rounds with 30
+    gcells over by one track at the middle channel's mouth (GRT-0116), so
+    these routes allow congestion and report the gcells that are left
+    (FLW-1044); the detailed router clears them. Estimating from global
+    routes leaves the nets changed since the last estimate marked stale,
+    and the next repair then stopped with EST-0104; an estimate from
+    placement first clears them.
+
+Clock balance on the first routes
+    The procedure that the ECO stage runs on the routed database
+    (``eco/clock_balance.tcl``) now runs on the first global route as well.
+    It now also lines up ``fec_outer``, whose registers were 130 ps early on
+    T12 and about 250 ps early at FF on routed T9, and it moves the
+    ``axi_clk`` target by the change to the top's chain, which it did not
+    before::
+
+        [INFO FLW-1036] fec_outer: registers at about 702.1 ps, the top's at 832.1 ps, +5 stages.
+        [INFO FLW-0976] Routed clock balance: top registers +59.8 ps by 9 branch and gate chains; slices 89.5 ps from the top's mean, +4 stages; axi_clk 118.1 ps behind clk, +5 stages.
+        [INFO FLW-1041] After the first global route: setup -371.7 ps (188 endpoints), hold -174.6 ps (1324 endpoints), 228 slew and 0 capacitance violations.
+        [INFO FLW-1041] After the clock balance: setup -230.9 ps (255 endpoints), hold -172.3 ps (1185 endpoints), 232 slew and 0 capacitance violations.
+        [INFO FLW-1041] After slew repair: setup -265.7 ps (157 endpoints), hold -167.4 ps (1264 endpoints), 90 slew and 0 capacitance violations.
+
+Hold after routing
+    Hold repair on global routes found 1,385 endpoints and went at about
+    ten a minute, since every buffer is routed into the global routes at
+    once; after 480 rounds (about 50 minutes) it still stood at -128 ps
+    at ``u_crossbar.u_funnel.g_block[3].held[2]/SI`` with -27,847 ps of
+    total hold slack left, and T12 was stopped. The flow now repairs setup
+    only on the global routes and leaves hold to the ECO stage on
+    extracted parasitics. Run T12b starts from T12's tree with that flow.
+
+ECO stage with fresh routes
+---------------------------
+
+The ECO stage (``eco/base_fix.tcl``) gained a mode, set for the top
+(``ECO_FRESH_ROUTE = 1``), in which it routes every net again, globally and
+in detail, once its repairs are done, instead of an incremental global
+route of the changed nets. We tried it on T9's routed database, whose
+incremental route had not ended in session::
+
+    [INFO FLW-1036] fec_outer: registers at about 542.1 ps, the top's at 739.7 ps, +8 stages.
+    [WARNING FLW-1045] 1098 gcells left over capacity after the ECO's hold route, listed in .../congestion_eco_hold.rpt.
+    [INFO FLW-0966] 3513 cells added, 589 resized, 0 moved, 0 removed; 6631 nets to reroute.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0963] After the ECO: 369 slew violations at slow, worst 875.2 ps at _19658_/B; hold at fast -79.03 ps (562 endpoints under); setup at slow -237.03 ps.
+    [ERROR FLW-0968] ECO left 369 slew violations at slow, hold at fast -79.03 ps; 5_4_eco.odb is not taken further.
+
+The mode ends: detailed routing cleared the 1,098 gcells and finished with
+no violation in 37 minutes on four threads. T9's timing did not: the
+repairs were made on T9's wires, and 3,513 new cells routed afresh moved
+them. T9 is not taken further.
