@@ -821,6 +821,18 @@ double-spacing rule, because the partitions' clock pins stand two M5 tracks
 from their neighbours, and every partition is placed where its M4, M5 and M6
 tracks fall on the top's.
 
+Routed, the top's register tree comes out far later than the tree step
+estimates (run T12: 768 ps mean at the slow corner after the first global
+route, against 611 ps at the tree step), because its trunk nets between the
+corners of ``fec_outer`` detour over ``fec_outer`` and along the crowded band
+below it, while the compact chains and the short branch to ``fec_outer`` do
+not move. The top routes its clock nets on M5 and above, which gave the best
+setup of M4, M5 and M6 on T12's tree, and the procedure of
+``eco/clock_balance.tcl`` runs on the first global route as well as on the
+routed database (``flow/fec_top/grt_repair.tcl``). It also lines up
+``fec_outer``, whose registers (pin arrival plus the view's mean latency) are
+given BUFx4 stages at its pin when they are early.
+
 Power grid
 ----------
 

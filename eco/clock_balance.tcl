@@ -135,6 +135,48 @@ proc eco_outer_arrival {} {
     return [expr {[sta::time_sta_ui [dict get $times clk slow]] + [lindex $words 1]}]
 }
 
+# The BUFx4 stages that fec_input_delay put in front of a pin, from the pin
+# back: each is named clkbuf_skew_ID_N after the instance's database id.
+proc eco_input_delay_stages {inst_name pin_name} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 1038 "No instance $inst_name."
+    }
+    set prefix clkbuf_skew_[$inst getId]_
+    set net [[$inst findITerm $pin_name] getNet]
+    set stages {}
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match ${prefix}* [$driver getName]]} break
+        lappend stages $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $stages
+}
+
+# Takes the last COUNT of those stages out: the pin is joined to the net
+# ahead of them, and their buffers and nets are removed.
+proc eco_remove_input_delay {inst_name pin_name count} {
+    set block [ord::get_db_block]
+    set pin [[$block findInst $inst_name] findITerm $pin_name]
+    foreach buffer [lrange [eco_input_delay_stages $inst_name $pin_name] 0 [expr {$count - 1}]] {
+        set out [[$buffer findITerm Y] getNet]
+        set in [[$buffer findITerm A] getNet]
+        if {[llength [$out getITerms]] != 2 || [llength [$out getBTerms]]} {
+            utl::error FLW 1039 "[$buffer getName] drives more than the next stage."
+        }
+        $pin disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out
+        $pin connect $in
+    }
+}
+
 # MEASURE
 # Every figure is read before the first change: a changed net loses its
 # extracted parasitics, so later readings would see it without wire. One
@@ -177,16 +219,26 @@ dict for {group count} $group_counts {
     if {$group eq "port"} continue
     set mean [dict get $group_means $group]
     set stages [expr {$free_mean - $mean > 12.0 ? int(round(($free_mean - $mean) / $stage_delay)) : 0}]
+    # A late gated tree loses stages that an earlier balance put in front
+    # of its gate, as far as there are any.
+    if {$mean - $free_mean > 12.0} {
+        set stages [expr {-min(int(round(($mean - $free_mean) / $stage_delay)), [llength [eco_input_delay_stages $group CLK]])}]
+    }
     utl::info FLW 1031 [format "Routed gated tree %s: %d registers at %.1f ps, free tree %.1f ps, %+d stages." \
         $group $count $mean $free_mean $stages]
-    if {$stages > 0} {
+    if {$stages != 0} {
         lappend delays [list $group CLK $stages]
         set total_shift [expr {$total_shift + $stages * $stage_delay * $count}]
     }
 }
 set total_shift [expr {$total_shift / $total_count}]
 foreach delay $delays {
-    fec_input_delay {*}$delay
+    lassign $delay head pin stages
+    if {$stages > 0} {
+        fec_input_delay $head $pin $stages
+    } else {
+        eco_remove_input_delay $head $pin [expr {-$stages}]
+    }
 }
 
 # FEC_OUTER

@@ -201,3 +201,48 @@ The mode ends: detailed routing cleared the 1,098 gcells and finished with
 no violation in 37 minutes on four threads. T9's timing did not: the
 repairs were made on T9's wires, and 3,513 new cells routed afresh moved
 them. T9 is not taken further.
+
+fec_top (T12b)
+--------------
+
+T12b started from T12's tree with the flow of this pass: setup repair only
+on global routes, hold left to the ECO stage. Global routing with its
+repairs took 50 minutes on eight threads and detailed routing 22 minutes,
+to no violation and 361,633 um of wire::
+
+    [INFO FLW-1041] After slew repair: setup -265.7 ps (157 endpoints), hold -167.4 ps (1264 endpoints), 90 slew and 0 capacitance violations.
+    [WARNING FLW-1044] 5 gcells left over capacity after repair_timing, listed in .../congestion_after_repair_timing.rpt.
+    [INFO FLW-1041] After timing repair: setup -27.4 ps (2 endpoints), hold -200.3 ps (581 endpoints), 31 slew and 0 capacitance violations.
+    [INFO DRT-0199]   Number of violations = 0.
+
+On the routed database the flow's own view, with the final report's
+extraction, read::
+
+    [INFO FLW-0963] Before the ECO: 31 slew violations at slow, worst 642.6 ps at scan_out[5]; hold at fast -118.30 ps (606 endpoints under); setup at slow 4.09 ps.
+
+Setup is met in the flow's view, against -112.3 ps on T8. The clock, read
+again on the routed database, showed the cost of balancing on global
+routes: the free tree's registers arrived at 575 ps at SS, not the 832 ps
+of the first global route, while the gated trees, given up to eight stages
+there, now came 70 to 150 ps after it. The ECO stage's balance now takes
+stages out again in front of a late gated tree, as far as an earlier
+balance put them there::
+
+    [INFO FLW-1031] Routed gated tree u_rx_framer.u_data_gate.u_icg: 128 registers at 727.1 ps, free tree 574.7 ps, -6 stages.
+    [INFO FLW-1031] Routed gated tree u_crossbar.u_mask_gate.u_icg: 128 registers at 648.3 ps, free tree 574.7 ps, -3 stages.
+    [INFO FLW-0976] Routed clock balance: top registers -3.3 ps by 8 branch and gate chains; slices -108.8 ps from the top's mean, -4 stages; axi_clk -47.2 ps behind clk, -2 stages.
+
+The stage then repaired slew, setup and hold (576 hold buffers) and routed
+every net afresh, the clock nets among them. Detailed routing ended with no
+violation, but the routed result was worse than its start, and the stage
+refused it::
+
+    [INFO FLW-0966] 702 cells added, 116 resized, 0 moved, 35 removed; 1543 nets to reroute.
+    [INFO FLW-0963] After the ECO: 125 slew violations at slow, worst 707.8 ps at scan_out[4]; hold at fast -169.96 ps (1491 endpoints under); setup at slow -327.98 ps.
+    [ERROR FLW-0968] ECO left 125 slew violations at slow, hold at fast -169.96 ps, setup at slow 332.06 ps worse; 5_4_eco.odb is not taken further.
+
+Routing every net again routes the clock tree again too, so the arrivals
+that the balance and the repairs were measured on move once more, as they
+did between global and detailed routing. The fresh mode is therefore no
+way to an ECO of the top as it stands: the clock nets must keep their
+wires. T12b's routed database without the ECO is the one signed off below.

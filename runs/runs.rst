@@ -342,6 +342,28 @@ at FF.
      - 0 (router)
      - 7 Vt swaps; none
      - unchanged
+   * - C1
+     - ``fec_slice``, ``fec_outer``
+     - clean clone of ``cf5fc30``, ``make NUM_CORES=8 signoff-slice signoff-outer``
+     - routed, GDS, sign-off PASS (both); the slice is R9 byte for byte, the outer differs from R7 from the tree on (R7's tree ran on four threads)
+     - +16.6; +98.5
+     - 0; 0
+     - +5.0; +3.5
+     - 0; 0
+     - 0 (router)
+     - 34,933; not counted
+     - as R9; as R7
+   * - T12
+     - ``fec_top``
+     - flow of ``aff2afe`` with hold repair on global routes, views of R9 and R7
+     - stopped in hold repair on global routes (480 rounds, -128 ps)
+     - -265.7 (flow's view after slew repair)
+     - not counted
+     - -167.4 (flow's view)
+     - 5 gcells after slew repair (allowed)
+     - not run
+     - not counted
+     - not counted
 
 Records
 -------
@@ -369,3 +391,7 @@ Records
   reworked ECO stage (R9, signed off), the top's tree and grid changes and
   the global routing failures of T9 to T11, and ECO round 2 (E2) on R9 and
   R7, both revisions signed off.
+- ``fifth_routing.rst``: the clean rebuild of both partitions (C1), why the
+  top's clock is late after routing, repair after global routing with fresh
+  routes and clock balance on the first routes (T12), and the ECO stage's
+  fresh routing mode.
