@@ -58,24 +58,15 @@ set_propagated_clock [all_clocks]
 log_cmd estimate_parasitics -global_routing
 fec_grt_figures "After the first global route"
 
-# CLOCK BALANCE ON THE FIRST ROUTES
-# The tree step estimates clock wires from their Steiner trees. Routed, the
-# top's register tree is far later: on T12's tree, with clock nets on M5 and
-# above, its mean arrival at SS was 768 ps after the first global route
-# against 611 ps at the tree step, since its trunk nets between the corners
-# of fec_outer detour over fec_outer and along the crowded band below it
-# (one 90 um net took about 350 um). fec_outer's branch and the axi_clk
-# chain are short and did not move, so fec_outer's registers were 193 ps and
-# axi_clk 154 ps early, and hold missed by 191 ps at 1,336 endpoints. The
-# chains are lined up here on the global routes, with the procedure that the
-# ECO stage applies again on the routed database, so that repair does not
-# pad those paths with hold buffers.
-# The new chain stages have no routes yet, so every net is routed again
-# before repair.
-source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] eco clock_balance.tcl]
-log_cmd detailed_placement
-fec_fresh_global_route clock_balance
-fec_grt_figures "After the clock balance"
+# NO CLOCK BALANCE ON GLOBAL ROUTES
+# Run T12b lined the clock chains up on its first global route, where the
+# top's register tree read 832 ps at SS, its trunk nets detouring over
+# fec_outer. Routed in detail, the same tree arrived at 575 ps, close to the
+# tree step's 611 ps, so the eight stages given to gated trees on the global
+# routes left them 70 to 150 ps late, and the five given to axi_clk left
+# u_regfile's crossings from clk 207 ps short of hold. Global routes of clock
+# nets mislead, here as in run T9, and the chains are lined up on the routed
+# database only (eco/clock_balance.tcl in the ECO stage).
 
 # Slew and capacitance first, since timing repair reads the buffered nets.
 repair_design_helper
