@@ -336,7 +336,8 @@ revisions.
      - R7, sign-off PASS
      - E2, no change to R7, sign-off PASS
    * - ``fec_top``
-     - T8, sign-off OPEN
+     - T12b (``make handoff`` not yet run on it; the gathered folder holds
+       T8)
      - no ECO round yet
 
 ``make handoff`` gathers the views of each level and revision into
@@ -394,31 +395,34 @@ What was not checked
 
 The design is not signed off. Each open item below stands in the pending
 list (``signoff/pending``) with its figure and next step, and the records
-*Third routing pass* and *Fourth routing pass* give the paths.
+*Third routing pass*, *Fourth routing pass* and *Fifth routing pass* give
+the paths.
 
-- The sign-off of ``fec_top`` (T8) is OPEN. Setup misses by 112.3 ps at SS
-  in the tx framer (100 endpoints) and hold by 30.7 ps at FF from the
-  crossbar into ``u_slice1`` (258 endpoints). Thirteen pins exceed the
-  320 ps slew limit, the worst being ``scan_out[4]`` at 655 ps. One funnel
-  clock leaf that spans ``fec_outer`` fails clock slew and pulse width. The
-  port registers of the tx framer lie up to 65.3 ps from the mean clock
-  arrival against a limit of 46.5 ps. VSS drops 2.20% against the 2% of the
-  top.
-- T8 was floorplanned with the ``fec_slice`` abstract of run R6 and holds
-  R8's slice layout. The slice's abstract follows its routing, so R9's
-  differs from both, by blockages that end up to 0.26 um apart. The pins
-  are the same.
-- The top's later runs (T9, T10) did not get through global routing with
-  repair, so the flow on main stops there for the top (GRT-0232).
+- The top's database is T12b (record *Fifth routing pass*), built on R9's
+  and R7's views. Its sign-off meets setup between registers (+4.1 ps at
+  SS), IR drop (VDD 1.13%, VSS 1.31%), pulse width and the slice abstract.
+  Open are hold (-207 ps at SS, -118 ps at FF, 674 endpoints, ``clk`` into
+  ``axi_clk`` in the register file, from clock chains set on the first
+  global route), slew at 31 pins (the scan output ports, worst
+  ``scan_out[5]`` at 643 ps), the setup of ``scan_out[2]`` (-1.5 ps), the
+  register file's port skew (66.3 ps against 46.5 ps) and the clock slew at
+  one funnel leaf (265 ps).
+- The top's flow on main (``10185d6``) no longer sets the clock chains on
+  global routes, and has not run yet. Its ECO stage routes every net again,
+  the clock nets among them, and refused its own result on T12b, so
+  ``make`` stops at the top's ECO stage.
+- The rebuilt ``fec_outer`` of a clean build (C1) differs from R7, whose
+  clock tree was built on four threads; the top was built on R7's views.
 - ``fec_top`` has no ECO round, and the trial ECO at 897.1 ps has not been
-  repeated on T8. The top has not been timed with the E2 views.
+  repeated on T8 or T12b. The top has not been timed with the E2 views.
 - The ECO stage of the top (``eco/base_fix.tcl``) was refused by its checks
-  on T8 and did not end on T9. The top's views are its database as routed.
+  on T8 and T12b and did not end on T9. The top's views are its database as
+  routed.
 - Flat timing of the hierarchy on T8 with R8 misses setup by 112.3 ps (SS)
   and hold by 37.4 ps (FF) and 1.0 ps (SS) into ``u_slice1``. The clock
   arrival check across the levels fails with +155.5 ps of skew at SS across
   a boundary (``u_rx_framer`` into ``u_slice2``), and ``axi_clk`` reaches its
-  registers 58.8 ps ahead of ``clk``. Neither was run with R9.
+  registers 58.8 ps ahead of ``clk``. Neither was run with R9 or on T12b.
 - The sign-off of the top times the partitions through their Liberty views,
   so its slacks rest on an abstract and are estimates. The flat timing above
   is the check through their netlists.

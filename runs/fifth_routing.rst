@@ -246,3 +246,78 @@ that the balance and the repairs were measured on move once more, as they
 did between global and detailed routing. The fresh mode is therefore no
 way to an ECO of the top as it stands: the clock nets must keep their
 wires. T12b's routed database without the ECO is the one signed off below.
+
+Sign-off of T12b
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/fec_top.toml -j 8 --record`` on T12b's routed
+database (the ECO stage's result refused), with R9's and R7's views and
+runs; the groups that had ended when this was written::
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 31 pins over; worst scan_out[5] 0.6426 ns (at most 0.32), scan_out[4] 0.5104 ns (at most 0.32)
+    OPEN  slack        23 of 30 items passed
+            fail output_setup/func/SS: -0.001499 ns (at least 0), u_slice2/scan_out to scan_out[2]; 1 of 87 endpoints miss
+            fail hold/func/SS: -0.20698 ns (at least 0), u_regfile.uncorrectable[18]$_SDFF_PP0_/QN to u_regfile.s_axi_rdata[18]$_SDFFCE_PP0P_/D; 496 of 7881 endpoints miss
+            fail hold/shift/FF: -0.1183 ns (at least 0), u_regfile.uncorrectable[28]$_SDFF_PP0_/QN to u_regfile.s_axi_rdata[28]$_SDFFCE_PP0P_/D; 674 of 11160 endpoints miss
+    OPEN  clocks       13 of 16 items passed
+            fail port_skew/func/SS/clk: 0.066304 ns (at most 0.04649), u_regfile.uncorrectable[6]$_SDFF_PP0_/CLK at 0.5112, mean 0.5775; 43 of 92 port registers over
+            fail slew/func/TT: 265.23 ps (at most 60), u_crossbar.u_funnel.g_block[3].held[3]$_DFF_P_/CLK; 5 of 3266 pins over
+    PASS  macros       11 of 11 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+
+A first run on the same database with T8's pending rows failed on two rows
+under which nothing failed any more (setup and pulse width) and on the scan
+output's 1.5 ps, which no row covered; the same groups as above failed in
+it, and IR drop, LVS, mutants and RTL passed. It was stopped in DRC, which
+had checked 75 of 292 windows in 25 minutes, to make room for the recorded
+run with the rows brought up to date. That run's DRC had not ended when
+this record was written.
+
+.. list-table:: T8 against T12b, sign-off
+   :header-rows: 1
+
+   * - figure
+     - T8
+     - T12b
+   * - setup, SS, between registers
+     - -112.3 ps (100 endpoints)
+     - +4.1 ps
+   * - output setup, SS
+     - met
+     - -1.5 ps (``scan_out[2]``)
+   * - hold
+     - -30.7 ps at FF (258 endpoints)
+     - -118.3 ps at FF, -207.0 ps at SS (674 endpoints), ``clk`` into ``axi_clk``
+   * - slew misses, SS
+     - 13
+     - 31
+   * - port skew, SS
+     - 65.3 ps
+     - 66.3 ps
+   * - clock slew at the funnel leaf
+     - 564 ps
+     - 265 ps
+   * - pulse width
+     - 4 endpoints
+     - met
+   * - slice abstract
+     - R6's, differs from the slice
+     - R9's, the slice's
+   * - IR drop, VDD and VSS
+     - 1.64%, 2.20%
+     - 1.13%, 1.31%
+   * - cells, SLVT share
+     - 
+     - 17,800, 0.8%
+
+The hold misses are those of the clock chains set on the first global
+route (above), and the flow of ``10185d6`` sets them on the routed
+database only. The own checks on T12b: ``make check-targets`` passes
+(utilization 69.5%, outline 462 x 308 um, SLVT 0.8%), and ``make scan-sim``
+passes on every level's routed netlist, the top's six chains with 0 wrong
+bits and 155 clock gates enabled in shift; flat timing and the clock
+arrival across levels were not run on T12b.
+
+.. image:: img/fec_top_t12b.png

@@ -364,6 +364,17 @@ at FF.
      - not run
      - not counted
      - not counted
+   * - T12b
+     - ``fec_top``
+     - flow of ``e1c522f`` from T12's tree (clock chains set on the first global route, setup repair only), views of R9 and R7; ECO stage refused its result
+     - routed, GDS; sign-off groups other than DRC OPEN or PASS, DRC not ended at this record (``fifth_routing.rst``)
+     - +4.1 (func, SS); scan output -1.5
+     - not counted
+     - -207.0 (SS), -118.3 (FF); 674 endpoints (shift, FF)
+     - 5 gcells after repair (allowed), cleared by the router
+     - 0 (router), LVS 0
+     - 17,800
+     - not counted
 
 Records
 -------

@@ -19,24 +19,33 @@ above it, and the top's own logic in the band, coloured by unit.
 
 The design is **not signed off**. Both partitions end `SIGNOFF PASS` at the
 base clock and again at 897.1 ps after the second ECO round of the OTU3e2
-revision (run E2): `fec_slice` (run R9) and `fec_outer` (run R7). The top's
-recorded database is still run T8, routed with a GDS and `SIGNOFF OPEN` (23
-groups pass, DRC and LVS among them): slew, setup, hold, clock skew and slew
-at one funnel leaf, the slice abstract that it was floorplanned with, and VSS
-drop (2.20% against 2%) are open. Each open item stands as a row in
-`signoff/pending` with its cause and next step.
+revision (run E2): `fec_slice` (run R9) and `fec_outer` (run R7). A clean
+checkout of `cf5fc30` rebuilt both and both passed again (run C1): the slice
+is R9 byte for byte, while the outer differs from R7 from the clock tree on,
+because R7's tree ran on four threads and the Makefile pins eight; the
+rebuilt outer passes with +98.5 ps setup and +3.5 ps hold.
 
-R9 rebuilt the slice with a buffer on every scan head port, and the ECO
-stage on the routed database (`eco/base_fix.tcl`) now holds every wire while
-it repairs, so three Vt swaps closed R8's 3.2 ps setup miss without routing.
-For the top, a step after the tree lines the gated clock trees up with the
-free one, and the ECO stage lines the routed tree's branches up again. A
-denser M8 grid took sign-off's drop on the top to VDD 1.17% and VSS 1.31%
-(checked on T9 alone). The top's runs of this pass (T9 to T11) did not get
-through global routing with repair: the incremental route after slew repair
-stopped at the channel mouths or did not end, and the top's cells crowd a
-strip along the slices' top edges. The record is
-[runs/fourth_routing.rst](runs/fourth_routing.rst).
+The top's database is now run T12b, built by the flow of `e1c522f` on the
+views of R9 and R7: routed, no router violation, GDS. Its sign-off run
+(`signoff run signoff/fec_top.toml --record`) meets setup between registers
+in both modes at every corner,
+the slice abstract, IR drop and pulse width, all open on T8; hold
+(-207 ps at SS between `clk` and `axi_clk` in the register file, 674
+endpoints), slew (31 pins, the scan output ports), one scan output's setup
+(-1.5 ps), the register file's port skew (66.3 ps) and the clock slew at one
+funnel leaf (265 ps) funnel leaf (265 ps) stay open, each a row in `signoff/pending`. The other
+groups pass (IR drop, LVS, mutants and RTL in a first run on the same
+database with T8's rows, which was stopped in DRC to make room for the
+recorded one). DRC, which takes most of a top's run, had not ended in the
+recorded run when this commit was made, so the top has no verdict yet. The hold
+misses come from the clock chains that T12b set on its first global route,
+whose clock routes detoured: the routed tree came 257 ps earlier than that
+route read, and `axi_clk` ended about 200 ps late. The flow of `10185d6` no
+longer balances on global routes; it has not run yet. The ECO stage that lines the
+routed tree up and repairs hold and slew refused its own result on T12b,
+because it routed the clock nets again, so T12b's routed database is signed
+off without it and `make` stops at the top's ECO stage. The record is
+[runs/fifth_routing.rst](runs/fifth_routing.rst).
 
 The figures come from the runs named in the table; [runs/runs.rst](runs/runs.rst)
 gives their commits. R9, E2 and T9 were built by the flows of `b6ba99c` to
@@ -69,18 +78,18 @@ failing test.
 | line clock | 929.8 ps (1.0755 GHz) | constraints at 929.8 ps | all |
 | throughput (`bench_frame_cycles`) | at most 3,264 cycles | 3,264 | bench `workload` |
 | latency, first word in to last word out | at most 16,320 cycles | 15,211 in the bench; 16,315 worst case of the schedule | bench `workload`, `spacing` |
-| setup slack, SS, signed off | 0 or better | `fec_outer` +100.6 ps; `fec_slice` +16.6 ps; `fec_top` -112.3 ps (func, tx framer's read-data mux, 100 endpoints) | R7, R9, T8 |
-| hold slack, FF, signed off | 0 or better | `fec_outer` +10.0 ps; `fec_slice` +5.0 ps; `fec_top` -30.7 ps (258 endpoints, crossbar into `u_slice1`) | R7, R9, T8 |
+| setup slack, SS, signed off | 0 or better | `fec_outer` +100.6 ps; `fec_slice` +16.6 ps; `fec_top` +4.1 ps between registers (func), and -1.5 ps from `u_slice2/scan_out` to the port `scan_out[2]` (T8: -112.3 ps) | R7, R9, T12b |
+| hold slack, FF, signed off | 0 or better | `fec_outer` +10.0 ps; `fec_slice` +5.0 ps; `fec_top` -118.3 ps at FF and -207.0 ps at SS (674 endpoints in shift at FF, `clk` into `axi_clk` in the register file; T8: -30.7 ps) | R7, R9, T12b |
 | OTU3e2 revision at 897.1 ps, signed off | setup and hold 0 or better, at most 3% of cells added or moved, SLVT at most 35% | `fec_slice` +13.1 ps and +5.0 ps, 7 Vt swaps, 0 added or moved; `fec_outer` +89.1 ps and +10.0 ps, no change; `fec_top` no round yet | E2 |
-| flat timing of the hierarchy | 0 or better | setup -112.3 ps (func, SS), hold -37.4 ps (FF) and -1.0 ps (SS) into `u_slice1` | T8 |
-| clock arrival across levels | within 46.5 ps of the top's mean | slices +36.5 to +44.5 ps from the top's mean at SS (met); worst skew across a boundary +155.5 ps at SS, +119.9 ps at FF (`u_rx_framer` into `u_slice2`); `axi_clk` 58.8 ps ahead | T8 |
-| global-route overflow | none | 0 at every level; `fec_top` after 20 extra rounds (666 overflows after five on its placement) | R7, R8, T8 |
-| detailed-route, DRC and LVS faults | none | 0, 0, 0 at every level | R7, R8, T8 |
+| flat timing of the hierarchy | 0 or better | not run on T12b; on T8: setup -112.3 ps (func, SS), hold -37.4 ps (FF) and -1.0 ps (SS) into `u_slice1` | T8 |
+| clock arrival across levels | within 46.5 ps of the top's mean | sign-off's port skew on T12b 66.3 ps at SS (`u_regfile`, 43 of 92 port registers over); the own check was not rerun on T12b, and on T8 gave slices +36.5 to +44.5 ps from the top's mean at SS (met); worst skew across a boundary +155.5 ps at SS, +119.9 ps at FF (`u_rx_framer` into `u_slice2`); `axi_clk` 58.8 ps ahead | T12b, T8 |
+| global-route overflow | none | 0 at the partitions; `fec_top` 0 on the first route, 5 gcells over by a track after repair, allowed and cleared by the detailed router | R7, R9, T12b |
+| detailed-route, DRC and LVS faults | none | router 0 at every level; LVS passes at every level; DRC 0 on R7 and R9, not finished on T12b at this commit | R7, R9, T12b |
 | utilization on the placed scan netlist | 56% per partition | 55.8% slice, 56.3% outer (57.6% and 57.7% after routing) | R8 and R9, R7 |
 | outlines, channels | slice 2:1, outer square, top 3:2; channels at most 12 um | outlines as in the table above; channel below `fec_outer` 11.90 um; `make check-targets` passes at every level | all, T8 |
 | SRAM orientation | R0, R180, MX or MY only | R180 and MX | R6 |
-| SLVT share | at most 15% at base, 35% after an ECO round | 0.3% slice, 0.2% outer, 0.7% top after routing; 0.37% and 0.19% after E2 | R9, R7, T8, E2 |
-| IR drop | partitions at most 1% per rail, top at most 2% | `fec_outer` 0.26%; `fec_slice` 0.25%; `fec_top` VDD 1.64%, VSS 2.20% (T8), VDD 1.17%, VSS 1.31% with the denser M8 (T9, IR check alone) | R7, R9, T8, T9 |
+| SLVT share | at most 15% at base, 35% after an ECO round | 0.3% slice, 0.2% outer, 0.8% top after routing; 0.37% and 0.19% after E2 | R9, R7, T12b, E2 |
+| IR drop | partitions at most 1% per rail, top at most 2% | `fec_outer` 0.26%; `fec_slice` 0.25%; `fec_top` VDD 1.13%, VSS 1.31% (T8: 1.64%, 2.20%) | R7, R9, T12b |
 | power on the workload, SRAMs at 1.5 mW or more | reported | `fec_outer` 5.41 mW; `fec_slice` 32.91 mW, of which 22.83 mW SRAM; `fec_top` 149.1 mW over all levels (with R8's slices) | R7, R9, T8 |
 | mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (`fec_outer` run), 29 of 30 and 19 of 20 (`fec_slice` run), 27 of 30 and 19 of 20 (`fec_top` run) | R7, R9, T8 |
 | coverage | 90% of lines and branches | 99.93% of lines, 98.79% of branches (`fec_top` run) | T8 |
