@@ -188,7 +188,7 @@ The ECO stage (``eco/base_fix.tcl``) gained a mode, set for the top
 (``ECO_FRESH_ROUTE = 1``), in which it routes every net again, globally and
 in detail, once its repairs are done, instead of an incremental global
 route of the changed nets. We tried it on T9's routed database, whose
-incremental route had not ended in session::
+incremental route had not ended (fourth routing pass)::
 
     [INFO FLW-1036] fec_outer: registers at about 542.1 ps, the top's at 739.7 ps, +8 stages.
     [WARNING FLW-1045] 1098 gcells left over capacity after the ECO's hold route, listed in .../congestion_eco_hold.rpt.
