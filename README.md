@@ -93,7 +93,7 @@ failing test.
 | power on the workload, SRAMs at 1.5 mW or more | reported | `fec_outer` 5.41 mW; `fec_slice` 32.91 mW, of which 22.83 mW SRAM; `fec_top` 149.1 mW over all levels (with R8's slices) | R7, R9, T8 |
 | mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (`fec_outer` run), 29 of 30 and 19 of 20 (`fec_slice` run), 27 of 30 and 19 of 20 (`fec_top` run) | R7, R9, T8 |
 | coverage | 90% of lines and branches | 99.93% of lines, 98.79% of branches (`fec_top` run) | T8 |
-| CI time | 180 minutes at most | 14 minutes on a loaded 15-core machine, empty HOME, clean clone | CI of `7ffef7f` |
+| CI time | 180 minutes at most | 22 minutes on a loaded 15-core machine (sign-off and routing running beside it), empty HOME, clean clone | CI of `5fee807` |
 
 The project's own checks, on the databases in the build folder at the time
 of this commit (R9, R7, T8): the scan shift and capture simulation passes on
