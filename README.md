@@ -49,8 +49,10 @@ off without it and `make` stops at the top's ECO stage. The record is
 
 The figures come from the runs named in the table; [runs/runs.rst](runs/runs.rst)
 gives their commits. R9, E2 and T9 were built by the flows of `b6ba99c` to
-`8d92652`, R7 and T8 by that of `95aa65e` and `b5888aa`, all on the RTL of
-`f3f1a28`. The records are
+`8d92652`, R7 and T8 by that of `95aa65e` and `b5888aa`, C1 by that of
+`cf5fc30` and T12b by that of `e1c522f`, all on the RTL of `f3f1a28`. The
+records are
+[runs/fifth_routing.rst](runs/fifth_routing.rst),
 [runs/fourth_routing.rst](runs/fourth_routing.rst),
 [runs/third_routing.rst](runs/third_routing.rst),
 [runs/trial_eco.rst](runs/trial_eco.rst) and
