@@ -399,7 +399,8 @@ list (``signoff/pending``) with its figure and next step, and the records
 the paths.
 
 - The top's database is T12b (record *Fifth routing pass*), built on R9's
-  and R7's views. Its sign-off meets setup between registers (+4.1 ps at
+  and R7's views, sign-off OPEN with 26 groups passing, DRC and LVS among
+  them. It meets setup between registers (+4.1 ps at
   SS), IR drop (VDD 1.13%, VSS 1.31%), pulse width and the slice abstract.
   Open are hold (-207 ps at SS, -118 ps at FF, 674 endpoints, ``clk`` into
   ``axi_clk`` in the register file, from clock chains set on the first

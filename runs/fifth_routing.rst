@@ -252,7 +252,7 @@ Sign-off of T12b
 
 ``signoff run signoff/fec_top.toml -j 8 --record`` on T12b's routed
 database (the ECO stage's result refused), with R9's and R7's views and
-runs; the groups that had ended when this was written::
+runs::
 
     OPEN  electrical   7 of 13 items passed
             fail slew/func/SS: 31 pins over; worst scan_out[5] 0.6426 ns (at most 0.32), scan_out[4] 0.5104 ns (at most 0.32)
@@ -272,8 +272,16 @@ under which nothing failed any more (setup and pulse width) and on the scan
 output's 1.5 ps, which no row covered; the same groups as above failed in
 it, and IR drop, LVS, mutants and RTL passed. It was stopped in DRC, which
 had checked 75 of 292 windows in 25 minutes, to make room for the recorded
-run with the rows brought up to date. That run's DRC had not ended when
-this record was written.
+run with the rows brought up to date. The recorded run ended::
+
+    PASS  ir           2 of 2 items passed, 1200 s
+    PASS  lvs          7 of 7 items passed, 1473 s
+    PASS  mutants      2 of 2 items passed, 2008 s
+    PASS  drc          3 of 3 items passed, 3922 s
+    SIGNOFF OPEN fec_top (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+with 149.27 mW over all levels and 361,633 um of wire at the top. The run took
+67 minutes, and DRC ended last.
 
 .. list-table:: T8 against T12b, sign-off
    :header-rows: 1

@@ -367,7 +367,7 @@ at FF.
    * - T12b
      - ``fec_top``
      - flow of ``e1c522f`` from T12's tree (clock chains set on the first global route, setup repair only), views of R9 and R7; ECO stage refused its result
-     - routed, GDS; sign-off groups other than DRC OPEN or PASS, DRC not ended at this record (``fifth_routing.rst``)
+     - routed, GDS, sign-off OPEN (26 groups pass; slack, clocks, electrical open)
      - +4.1 (func, SS); scan output -1.5
      - not counted
      - -207.0 (SS), -118.3 (FF); 674 endpoints (shift, FF)

@@ -9,11 +9,11 @@ decoder-failure interrupt. It is built in ASAP7 with OpenROAD-flow-scripts as
 three levels: `fec_slice` (five 256x128 SRAMs, hardened once and placed four
 times), `fec_outer` and `fec_top`.
 
-![fec_top after routing](runs/img/fec_top_routed.png)
+![fec_top after routing](runs/img/fec_top_t12b.png)
 
-`fec_top` after detailed routing (run T8): the four `fec_slice` instances
-along the south edge, `fec_outer` 11.90 um above them with no cells below or
-above it, and the top's own logic in the band, coloured by unit.
+`fec_top` after detailed routing (run T12b): the four `fec_slice` instances
+along the south edge, `fec_outer` above the middle channel, and the top's own
+logic in the band, coloured by unit.
 
 ## Status
 
@@ -33,11 +33,9 @@ the slice abstract, IR drop and pulse width, all open on T8; hold
 (-207 ps at SS between `clk` and `axi_clk` in the register file, 674
 endpoints), slew (31 pins, the scan output ports), one scan output's setup
 (-1.5 ps), the register file's port skew (66.3 ps) and the clock slew at one
-funnel leaf (265 ps) funnel leaf (265 ps) stay open, each a row in `signoff/pending`. The other
-groups pass (IR drop, LVS, mutants and RTL in a first run on the same
-database with T8's rows, which was stopped in DRC to make room for the
-recorded one). DRC, which takes most of a top's run, had not ended in the
-recorded run when this commit was made, so the top has no verdict yet. The hold
+funnel leaf (265 ps) funnel leaf (265 ps) stay open, each a row in `signoff/pending`; the other
+26 groups pass, DRC and LVS among them:
+`SIGNOFF OPEN fec_top (not signed off): 26 passed; open: slack, clocks, electrical`. The hold
 misses come from the clock chains that T12b set on its first global route,
 whose clock routes detoured: the routed tree came 257 ps earlier than that
 route read, and `axi_clk` ended about 200 ps late. The flow of `10185d6` no
@@ -86,13 +84,13 @@ failing test.
 | flat timing of the hierarchy | 0 or better | not run on T12b; on T8: setup -112.3 ps (func, SS), hold -37.4 ps (FF) and -1.0 ps (SS) into `u_slice1` | T8 |
 | clock arrival across levels | within 46.5 ps of the top's mean | sign-off's port skew on T12b 66.3 ps at SS (`u_regfile`, 43 of 92 port registers over); the own check was not rerun on T12b, and on T8 gave slices +36.5 to +44.5 ps from the top's mean at SS (met); worst skew across a boundary +155.5 ps at SS, +119.9 ps at FF (`u_rx_framer` into `u_slice2`); `axi_clk` 58.8 ps ahead | T12b, T8 |
 | global-route overflow | none | 0 at the partitions; `fec_top` 0 on the first route, 5 gcells over by a track after repair, allowed and cleared by the detailed router | R7, R9, T12b |
-| detailed-route, DRC and LVS faults | none | router 0 at every level; LVS passes at every level; DRC 0 on R7 and R9, not finished on T12b at this commit | R7, R9, T12b |
+| detailed-route, DRC and LVS faults | none | 0, 0, 0 at every level | R7, R9, T12b |
 | utilization on the placed scan netlist | 56% per partition | 55.8% slice, 56.3% outer (57.6% and 57.7% after routing) | R8 and R9, R7 |
 | outlines, channels | slice 2:1, outer square, top 3:2; channels at most 12 um | outlines as in the table above; channel below `fec_outer` 11.90 um; `make check-targets` passes at every level | all, T8 |
 | SRAM orientation | R0, R180, MX or MY only | R180 and MX | R6 |
 | SLVT share | at most 15% at base, 35% after an ECO round | 0.3% slice, 0.2% outer, 0.8% top after routing; 0.37% and 0.19% after E2 | R9, R7, T12b, E2 |
 | IR drop | partitions at most 1% per rail, top at most 2% | `fec_outer` 0.26%; `fec_slice` 0.25%; `fec_top` VDD 1.13%, VSS 1.31% (T8: 1.64%, 2.20%) | R7, R9, T12b |
-| power on the workload, SRAMs at 1.5 mW or more | reported | `fec_outer` 5.41 mW; `fec_slice` 32.91 mW, of which 22.83 mW SRAM; `fec_top` 149.1 mW over all levels (with R8's slices) | R7, R9, T8 |
+| power on the workload, SRAMs at 1.5 mW or more | reported | `fec_outer` 5.41 mW; `fec_slice` 32.91 mW, of which 22.83 mW SRAM; `fec_top` 149.27 mW over all levels | R7, R9, T12b |
 | mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (`fec_outer` run), 29 of 30 and 19 of 20 (`fec_slice` run), 27 of 30 and 19 of 20 (`fec_top` run) | R7, R9, T8 |
 | coverage | 90% of lines and branches | 99.93% of lines, 98.79% of branches (`fec_top` run) | T8 |
 | CI time | 180 minutes at most | 22 minutes on a loaded 15-core machine (sign-off and routing running beside it), empty HOME, clean clone | CI of `5fee807` |
