@@ -325,7 +325,32 @@ route (above), and the flow of ``10185d6`` sets them on the routed
 database only. The own checks on T12b: ``make check-targets`` passes
 (utilization 69.5%, outline 462 x 308 um, SLVT 0.8%), and ``make scan-sim``
 passes on every level's routed netlist, the top's six chains with 0 wrong
-bits and 155 clock gates enabled in shift; flat timing and the clock
-arrival across levels were not run on T12b.
+bits and 155 clock gates enabled in shift. Flat timing of the hierarchy
+(``make flat-timing``, every level's final netlist and SPEF) and the clock
+arrival across levels (``make check-skew``) fail::
+
+    flat timing of fec_top, mode func, corner slow
+    setup WNS    -58.3 ps  TNS     -126.3 ps  violating endpoints 4
+          worst path scan_in[4] -> u_outer/u_chien.g_group[5].coeff[40]$_DFF_P_/SI (clk)
+    hold  WNS   -207.0 ps  TNS   -33023.0 ps  violating endpoints 505
+          worst path u_regfile.uncorrectable[18]$_SDFF_PP0_/QN -> u_regfile.s_axi_rdata[18]$_SDFFCE_PP0P_/D (axi_clk)
+
+    clock arrival across levels, corner slow
+    fec_top    clk         3223     539.7     774.3     613.3
+    axi_clk mean against clk mean at fec_top: +150.4 ps
+    u_outer mean against fec_top mean: +33.5 ps
+    u_slice0 mean against fec_top mean: +112.9 ps
+    u_slice2 mean against fec_top mean: +126.2 ps
+    worst skew across a boundary, over 2169 port pins: -202.7 ps
+      u_slice3/rd_valid$_SDFF_PN0_ -> u_tx_framer.data_valid[3]$_DFF_P_ through u_slice3/rd_valid
+
+At FF the slices lie +77.1 to +87.7 ps from the top's mean and ``axi_clk``
++68.6 ps. Both are the chains set on the first global route: the top's
+chain was cut from five stages to one there, when the slices read 89.5 ps
+early, and ``axi_clk`` got five more, and the routed top tree came out
+early against both. The flat setup miss is a scan input port into
+``fec_outer``'s first chain flop in the functional mode, which sign-off,
+timing ``fec_outer`` by its view, does not see; it is listed here and has
+no pending row, since the row list is sign-off's.
 
 .. image:: img/fec_top_t12b.png

@@ -81,8 +81,8 @@ failing test.
 | setup slack, SS, signed off | 0 or better | `fec_outer` +100.6 ps; `fec_slice` +16.6 ps; `fec_top` +4.1 ps between registers (func), and -1.5 ps from `u_slice2/scan_out` to the port `scan_out[2]` (T8: -112.3 ps) | R7, R9, T12b |
 | hold slack, FF, signed off | 0 or better | `fec_outer` +10.0 ps; `fec_slice` +5.0 ps; `fec_top` -118.3 ps at FF and -207.0 ps at SS (674 endpoints in shift at FF, `clk` into `axi_clk` in the register file; T8: -30.7 ps) | R7, R9, T12b |
 | OTU3e2 revision at 897.1 ps, signed off | setup and hold 0 or better, at most 3% of cells added or moved, SLVT at most 35% | `fec_slice` +13.1 ps and +5.0 ps, 7 Vt swaps, 0 added or moved; `fec_outer` +89.1 ps and +10.0 ps, no change; `fec_top` no round yet | E2 |
-| flat timing of the hierarchy | 0 or better | not run on T12b; on T8: setup -112.3 ps (func, SS), hold -37.4 ps (FF) and -1.0 ps (SS) into `u_slice1` | T8 |
-| clock arrival across levels | within 46.5 ps of the top's mean | sign-off's port skew on T12b 66.3 ps at SS (`u_regfile`, 43 of 92 port registers over); the own check was not rerun on T12b, and on T8 gave slices +36.5 to +44.5 ps from the top's mean at SS (met); worst skew across a boundary +155.5 ps at SS, +119.9 ps at FF (`u_rx_framer` into `u_slice2`); `axi_clk` 58.8 ps ahead | T12b, T8 |
+| flat timing of the hierarchy | 0 or better | setup -58.3 ps (func, SS, `scan_in[4]` into the first flop of `fec_outer`'s chain, 4 endpoints), otherwise met; hold -207.0 ps (SS) and -118.3 ps (FF), `clk` into `axi_clk` in the register file (T8: setup -112.3 ps, hold -37.4 ps) | T12b |
+| clock arrival across levels | within 46.5 ps of the top's mean | slices +112.9 to +126.2 ps from the top's mean at SS, +77.1 to +87.7 ps at FF; `fec_outer` +33.5 ps; `axi_clk` +150.4 ps; worst skew across a boundary -202.7 ps at SS (`u_slice3/rd_valid` into `u_tx_framer`); sign-off's port skew 66.3 ps (T8: slices +36.5 to +44.5 ps, boundary +155.5 ps) | T12b |
 | global-route overflow | none | 0 at the partitions; `fec_top` 0 on the first route, 5 gcells over by a track after repair, allowed and cleared by the detailed router | R7, R9, T12b |
 | detailed-route, DRC and LVS faults | none | 0, 0, 0 at every level | R7, R9, T12b |
 | utilization on the placed scan netlist | 56% per partition | 55.8% slice, 56.3% outer (57.6% and 57.7% after routing) | R8 and R9, R7 |
