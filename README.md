@@ -96,15 +96,15 @@ failing test.
 | CI time | 180 minutes at most | 22 minutes on a loaded 15-core machine (sign-off and routing running beside it), empty HOME, clean clone | CI of `5fee807` |
 
 The project's own checks, on the databases in the build folder at the time
-of this commit (R9, R7, T8): the scan shift and capture simulation passes on
+of this commit (R9, R7, T12b): the scan shift and capture simulation passes on
 the routed netlists of every level (the top's six chains of 5,598, 5,598,
 5,598, 5,598, 4,489 and 43 flops through the partitions' own netlists, 0
 wrong bits, all 155 clock gates enabled in shift); the floorplan targets
 pass at every level; the four-state simulation passes on the RTL (5,510
-cycles checked, no unknown control output after reset). Flat timing of the
-hierarchy and the clock arrival across the levels fail on the top as the
-table gives; they were last run on R8, R7 and T8. Each failing item is
-described in [runs/third_routing.rst](runs/third_routing.rst).
+cycles checked, no unknown control output after reset; not rerun in this
+pass). Flat timing of the hierarchy and the clock arrival across the levels
+fail on the top as the table gives. Each failing item is described in
+[runs/fifth_routing.rst](runs/fifth_routing.rst).
 
 ## Layout of the repository
 
