@@ -247,6 +247,17 @@ did between global and detailed routing. The fresh mode is therefore no
 way to an ECO of the top as it stands: the clock nets must keep their
 wires. T12b's routed database without the ECO is the one signed off below.
 
+The stage's incremental mode (``ECO_FRESH_ROUTE = 0``) was tried on the same
+database with a 45-minute limit, on six threads and at low priority beside
+the sign-off runs. Its clock balance and repairs were those above, and this
+time the incremental global route after hold repair ended. Legalization
+moved 267 cells (622 added, 4 resized, 35 removed, 1,595 nets to route).
+Detailed routing came down to 851 violations, stopped with DRT-1231 at
+``u_crossbar.u_reader.read_row[21]/SE``, a pin that the stage had not
+touched, started again without that cell's wires, and was at 12,340
+violations in its first pass when the limit ended it. Whether it would have
+converged is not known.
+
 Sign-off of T12b
 ~~~~~~~~~~~~~~~~
 
