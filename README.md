@@ -26,23 +26,22 @@ because R7's tree ran on four threads and the Makefile pins eight; the
 rebuilt outer passes with +98.5 ps setup and +3.5 ps hold.
 
 The top's database is now run T12b, built by the flow of `e1c522f` on the
-views of R9 and R7: routed, no router violation, GDS. Its sign-off run
-(`signoff run signoff/fec_top.toml --record`) meets setup between registers
-in both modes at every corner,
-the slice abstract, IR drop and pulse width, all open on T8; hold
-(-207 ps at SS between `clk` and `axi_clk` in the register file, 674
-endpoints), slew (31 pins, the scan output ports), one scan output's setup
-(-1.5 ps), the register file's port skew (66.3 ps) and the clock slew at one
-funnel leaf (265 ps) funnel leaf (265 ps) stay open, each a row in `signoff/pending`; the other
-26 groups pass, DRC and LVS among them:
-`SIGNOFF OPEN fec_top (not signed off): 26 passed; open: slack, clocks, electrical`. The hold
-misses come from the clock chains that T12b set on its first global route,
-whose clock routes detoured: the routed tree came 257 ps earlier than that
-route read, and `axi_clk` ended about 200 ps late. The flow of `10185d6` no
-longer balances on global routes; it has not run yet. The ECO stage that lines the
-routed tree up and repairs hold and slew refused its own result on T12b,
-because it routed the clock nets again, so T12b's routed database is signed
-off without it and `make` stops at the top's ECO stage. The record is
+views of R9 and R7: routed, no router violation, GDS, and
+`SIGNOFF OPEN fec_top (not signed off): 26 passed; open: slack, clocks, electrical`.
+Setup between registers, the slice abstract, IR drop and pulse width, all
+open on T8, now pass, and so do DRC and LVS. Open, each under a row in
+`signoff/pending`, are hold (-207 ps at SS and -118 ps at FF from `clk`
+into `axi_clk` in the register file, 674 endpoints), slew (31 pins, the
+scan output ports), the setup of one scan output (-1.5 ps), the register
+file's port skew (66.3 ps) and the clock slew at one funnel leaf (265 ps).
+The hold misses come from the clock chains that T12b set on its first
+global route, whose clock routes detoured: the routed tree came 257 ps
+earlier than that route read, and `axi_clk` ended about 150 ps late. The
+flow of `10185d6` no longer balances on global routes, and has not been
+through a full run. The ECO stage that lines the routed tree up and
+repairs hold and slew refused its own result on T12b, because it routed
+the clock nets again, so T12b's routed database is signed off without it,
+and `make` stops at the top's ECO stage. The record is
 [runs/fifth_routing.rst](runs/fifth_routing.rst).
 
 The figures come from the runs named in the table; [runs/runs.rst](runs/runs.rst)
