@@ -365,3 +365,21 @@ timing ``fec_outer`` by its view, does not see; it is listed here and has
 no pending row, since the row list is sign-off's.
 
 .. image:: img/fec_top_t12b.png
+
+fec_top (T13)
+-------------
+
+T13 ran the global routing step of ``10185d6`` (no clock balance on global
+routes) from T12's tree. Its first route was T12's (setup -371.7 ps, hold
+-174.6 ps, 228 slew misses), and slew repair then stopped::
+
+    [WARNING GRT-0704] Try reduce the layer adjustment from 15.000001% to 12%
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Slew repair routes every net that it buffers into the global routes at
+once, and stops at the first overflow unless the routes allow congestion.
+On T12 and T12b it ran after one of the hook's own routes, which allow
+congestion, and ended. The top's first route now allows congestion too
+(``GLOBAL_ROUTE_ARGS``); it had ended without overflow on every top so far.
+T13b, the same step with that setting, had not passed slew repair when this
+record was written.

@@ -375,6 +375,17 @@ at FF.
      - 0 (router), LVS 0
      - 17,800
      - not counted
+   * - T13
+     - ``fec_top``
+     - global routing step of ``10185d6`` from T12's tree
+     - stopped in slew repair after the first global route (GRT-0232)
+     - -371.7 (first route)
+     - not counted
+     - -174.6 (first route)
+     - 0 on the first route; GRT-0232 inside slew repair
+     - not run
+     - not counted
+     - not counted
 
 Records
 -------

@@ -125,6 +125,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)
 # net.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fec_top/grt_repair.tcl
+# Slew repair routes each net that it buffers into the global routes at
+# once, and stops at the first overflow unless the routes allow congestion:
+# on run T13 it stopped with GRT-0232 after the flow's first route, while on
+# T12b it ran after a route with congestion allowed. The first route ended
+# without overflow on every top so far.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # The ECO stage routes every net again after its repairs, for the same
 # reason (its incremental route on T9 did not end either).
 export ECO_FRESH_ROUTE = 1

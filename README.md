@@ -37,8 +37,9 @@ file's port skew (66.3 ps) and the clock slew at one funnel leaf (265 ps).
 The hold misses come from the clock chains that T12b set on its first
 global route, whose clock routes detoured: the routed tree came 257 ps
 earlier than that route read, and `axi_clk` ended about 150 ps late. The
-flow of `10185d6` no longer balances on global routes, and has not been
-through a full run. The ECO stage that lines the routed tree up and
+flow of `10185d6` no longer balances on global routes; its global routing
+step stopped in slew repair on T13 (GRT-0232), and the top's first route
+now allows congestion, which has not been through a run yet. The ECO stage that lines the routed tree up and
 repairs hold and slew refused its own result on T12b, because it routed
 the clock nets again, so T12b's routed database is signed off without it,
 and `make` stops at the top's ECO stage. The record is
