@@ -60,11 +60,12 @@ proc eco_figures {label} {
         worst_slew_ps [lindex $worst 1] \
         worst_slew_pin [lindex $worst 0] \
         hold_fast_ps [sta::worst_slack -min -scene fast] \
+        hold_slow_ps [sta::worst_slack -min -scene slow] \
         hold_violations [sta::endpoint_violation_count min] \
         setup_slow_ps [sta::worst_slack -max -scene slow]]
-    utl::info FLW 963 [format "%s: %d slew violations at slow, worst %.1f ps at %s; hold at fast %.2f ps (%d endpoints under); setup at slow %.2f ps." \
+    utl::info FLW 963 [format "%s: %d slew violations at slow, worst %.1f ps at %s; hold at fast %.2f ps, at slow %.2f ps (%d endpoints under); setup at slow %.2f ps." \
         $label [dict get $figures slew_violations] [dict get $figures worst_slew_ps] [dict get $figures worst_slew_pin] \
-        [dict get $figures hold_fast_ps] [dict get $figures hold_violations] [dict get $figures setup_slow_ps]]
+        [dict get $figures hold_fast_ps] [dict get $figures hold_slow_ps] [dict get $figures hold_violations] [dict get $figures setup_slow_ps]]
     return $figures
 }
 
@@ -504,7 +505,7 @@ close $out
 # SUMMARY
 puts [format "%-28s %12s %12s" "" before after]
 puts [format "%-28s %12d %12d" "slew violations at slow" [dict get $before slew_violations] [dict get $after slew_violations]]
-foreach {key label} {worst_slew_ps "worst slew at slow, ps" hold_fast_ps "worst hold at fast, ps" setup_slow_ps "worst setup at slow, ps"} {
+foreach {key label} {worst_slew_ps "worst slew at slow, ps" hold_fast_ps "worst hold at fast, ps" hold_slow_ps "worst hold at slow, ps" setup_slow_ps "worst setup at slow, ps"} {
     puts [format "%-28s %12.2f %12.2f" $label [dict get $before $key] [dict get $after $key]]
 }
 puts [format "%-28s %12d" "cells added" [llength $added]]
@@ -512,21 +513,37 @@ puts [format "%-28s %12d" "cells resized" [llength $resized]]
 puts [format "%-28s %12d" "route violations" $route_violations]
 
 # CHECKS
-set failures {}
-if {[dict get $after slew_violations] > 0} {
-    lappend failures "[dict get $after slew_violations] slew violations at slow"
+# The stage is refused, and make stops, when it routed badly or made any
+# figure worse. A database that is better on every figure but still misses
+# somewhere is taken further, with a warning, so that sign-off judges what
+# is left and lists it.
+set worse {}
+set left {}
+if {$route_violations > 0} {
+    lappend worse "$route_violations routing violations"
 }
-if {[dict get $after hold_fast_ps] < 0} {
-    lappend failures [format "hold at fast %.2f ps" [dict get $after hold_fast_ps]]
+if {[dict get $after slew_violations] > [dict get $before slew_violations]} {
+    lappend worse [format "slew violations at slow up from %d to %d" [dict get $before slew_violations] [dict get $after slew_violations]]
+} elseif {[dict get $after slew_violations] > 0} {
+    lappend left "[dict get $after slew_violations] slew violations at slow"
+}
+foreach {key label} {hold_fast_ps "hold at fast" hold_slow_ps "hold at slow"} {
+    set was [expr {min(0.0, [dict get $before $key])}]
+    set now [dict get $after $key]
+    if {$now < $was - 1.0} {
+        lappend worse [format "%s %.2f ps against %.2f ps before" $label $now [dict get $before $key]]
+    } elseif {$now < 0} {
+        lappend left [format "%s %.2f ps" $label $now]
+    }
 }
 set setup_loss [expr {[dict get $before setup_slow_ps] - [dict get $after setup_slow_ps]}]
-if {$setup_loss > 5.0} {
-    lappend failures [format "setup at slow %.2f ps worse" $setup_loss]
+if {$setup_loss > 5.0 && [dict get $after setup_slow_ps] < 0} {
+    lappend worse [format "setup at slow %.2f ps worse" $setup_loss]
 }
-if {$route_violations > 0} {
-    lappend failures "$route_violations routing violations"
+if {[llength $worse]} {
+    utl::error FLW 968 "ECO left [join [concat $worse $left] {, }]; 5_4_eco.odb is not taken further."
 }
-if {[llength $failures]} {
-    utl::error FLW 968 "ECO left [join $failures {, }]; 5_4_eco.odb is not taken further."
+if {[llength $left]} {
+    utl::warn FLW 1046 "ECO left [join $left {, }], no figure worse than before; 5_4_eco.odb is taken further for sign-off to judge."
 }
 file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb

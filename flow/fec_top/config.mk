@@ -131,8 +131,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fec_top/grt_repair.tcl
 # T12b it ran after a route with congestion allowed. The first route ended
 # without overflow on every top so far.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# The ECO stage routes every net again after its repairs, for the same
-# reason (its incremental route on T9 did not end either).
-export ECO_FRESH_ROUTE = 1
+# The ECO stage reroutes only the nets that its repairs changed, in an
+# incremental global route, and keeps every other wire. Its fresh mode
+# (ECO_FRESH_ROUTE = 1), which routes every net again, rerouted the clock
+# nets on T12b along global routes that detour, and setup went from +4.1 to
+# -328 ps; the incremental route, which did not end on T9, ended on T12b.
+export ECO_FRESH_ROUTE = 0
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/fec_top/final_rc.tcl
