@@ -194,7 +194,10 @@ bumps: eco-top
 	BUMP_ODB=$(call results,fec_top)/6_final.odb BUMP_TOML=signoff/fec_top.bumps.toml \
 	openroad -no_splash -exit flow/bump_sources.tcl
 
-signoff: signoff-top own-checks xcheck scan-sim
+# The own checks read every level's final files, so they start once the
+# top is signed off, also under make -j; -k runs all of them when one fails.
+signoff: signoff-top
+	$(MAKE) --no-print-directory -k own-checks xcheck scan-sim
 
 # OWN SIGN-OFF CHECKS
 # Flat timing of the whole hierarchy in sta, clock arrival across the levels

@@ -137,7 +137,7 @@ bench, and OpenSTA (`sta`) the flat timing of the hierarchy.
 | `make slice-place`, `outer-place`, `top-place` | ORFS through global placement, output in `build/flow/LEVEL/` |
 | `make slice-final`, `outer-final`, `top-final` | ORFS through the tree, routing, fill and GDS |
 | `make slice-views`, `outer-views` | a partition's LEF and its Liberty view for each corner, for the top |
-| `make eco-slice`, `eco-outer`, `eco-top` | the ECO stage on a level's routed database (`eco/base_fix.tcl`); its result replaces the level's final files only when slew, hold, setup and routing pass |
+| `make eco-slice`, `eco-outer`, `eco-top` | the ECO stage on a level's routed database (`eco/base_fix.tcl`); its result replaces the level's final files unless it routed with violations or made a figure (slew misses, hold, setup) worse; a result that still misses somewhere is taken further with a warning (FLW-1046), for sign-off to judge |
 | `make trial-eco TRIAL_LEVEL=...` | the trial ECO at 897.1 ps on a copy of a level's routed database |
 | `make eco1-slice`, `eco1-outer` | the first ECO round of the OTU3e2 revision on a copy of a partition's database |
 | `make eco1-views` | the Liberty views and abstract of each level's OTU3e2 revision |
