@@ -196,7 +196,7 @@ bumps: eco-top
 
 # The own checks read every level's final files, so they start once the
 # top is signed off, also under make -j; -k runs all of them when one fails.
-signoff: signoff-top
+signoff: signoff-top signoff-eco1
 	$(MAKE) --no-print-directory -k own-checks xcheck scan-sim
 
 # OWN SIGN-OFF CHECKS
@@ -371,6 +371,15 @@ eco1-slice: eco-slice
 	$(call eco1,fec_slice)
 eco1-outer: eco-outer
 	$(call eco1,fec_outer)
+
+# Sign-off of the OTU3e2 revision of each partition, by its own
+# configuration (signoff/LEVEL_eco.toml). The top has no round yet.
+.PHONY: signoff-eco1 signoff-eco1-slice signoff-eco1-outer
+signoff-eco1: signoff-eco1-slice signoff-eco1-outer
+signoff-eco1-slice: eco1-slice
+	signoff run signoff/fec_slice_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/fec_slice_eco
+signoff-eco1-outer: eco1-outer
+	signoff run signoff/fec_outer_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/fec_outer_eco
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, netlist, SPEF for each corner and SDC
