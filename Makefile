@@ -301,7 +301,8 @@ eco = base=$(ECO_HOME)/$(1)/results/asap7/$(1)/base; \
 	mkdir -p $$saved && for file in $(ECO_FILES); do cp -p $$base/$$file $$saved/ || exit 1; done; fi && \
 	mkdir -p $$eco && cp $$saved/6_final.sdc $$eco/5_route.sdc && \
 	timeout $(ECO_TIMEOUT) $(call orfs,$(1)) WORK_HOME=$(ECO_HOME)/$(1) FLOW_VARIANT=eco \
-	run RUN_SCRIPT=$(CURDIR)/eco/base_fix.tcl ECO_SOURCE=$$saved RUN_LOG_NAME_STEM=5_4_eco && \
+	run RUN_SCRIPT=$(CURDIR)/eco/base_fix.tcl ECO_SOURCE=$$saved RUN_LOG_NAME_STEM=5_4_eco \
+	ECO_ROUTE_DRC=$(ECO_HOME)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt && \
 	$(call orfs,$(1)) WORK_HOME=$(ECO_HOME)/$(1) FLOW_VARIANT=eco do-finish do-gds && \
 	for file in $(ECO_FILES); do cp -p $$eco/$$file $$base/$$file || exit 1; done && \
 	touch $$base/eco.done

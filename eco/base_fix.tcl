@@ -309,6 +309,45 @@ foreach net [$block getNets] {
 utl::info FLW 966 [format "%d cells added, %d resized, %d moved, %d removed; %d nets to reroute." \
     [llength $added] [llength $resized] [llength $moved] [llength $removed] [dict size $changed_nets]]
 
+# NETS THAT THE ROUTER LEFT IN A VIOLATION
+# The level's detailed route can end with violations on nets that the ECO
+# does not touch: on run T14 of the top, six M6 shorts at the mouth of the
+# middle channel, where the last global route crossed gcells without
+# capacity over the corners of u_slice1 and u_slice2. Those nets are routed
+# again here, globally and in detail, with every other net's wires in place.
+# ECO_ROUTE_DRC names the router's report; a report that is named but
+# missing, or a line in it that is not understood, stops the stage.
+set drc_nets [dict create]
+if {[info exists ::env(ECO_ROUTE_DRC)] && $::env(ECO_ROUTE_DRC) ne ""} {
+    if {![file exists $::env(ECO_ROUTE_DRC)]} {
+        utl::error FLW 1047 "The router's report $::env(ECO_ROUTE_DRC) is missing."
+    }
+    set in [open $::env(ECO_ROUTE_DRC)]
+    set text [read $in]
+    close $in
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string match "violation type:*" $line] || [string match "bbox = *" $line] || [string match "comment:*" $line]} {
+            continue
+        }
+        if {![string match "srcs:*" $line]} {
+            utl::error FLW 1048 "Line of the router's report not understood: $line"
+        }
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                utl::error FLW 1049 "The router's report names net $name, which is not in the database."
+            }
+            if {[$net isSpecial]} continue
+            dict set drc_nets $name $net
+        }
+    }
+    utl::info FLW 1050 "[dict size $drc_nets] nets left in a violation by the router are routed again: [lsort [dict keys $drc_nets]]."
+    dict for {name net} $drc_nets {
+        dict set changed_nets $name $net
+    }
+}
+
 # REROUTING
 # A change of Vt keeps a cell's outline and pins, so the wires stay. Routing
 # runs only when a cell was added, moved or removed, or changed its outline.
@@ -325,7 +364,7 @@ proc eco_same_footprint {from to} {
     regsub {_ASAP7_75t_(L|R|SL)$} $to {} base_b
     return [expr {$base_a eq $base_b}]
 }
-set reroute [expr {[llength $added] + [llength $moved] + [llength $removed] > 0}]
+set reroute [expr {[llength $added] + [llength $moved] + [llength $removed] + [dict size $drc_nets] > 0}]
 foreach inst $resized {
     if {![eco_same_footprint [dict get $old_masters [$inst getName]] [[$inst getMaster] getName]]} {
         set reroute 1
@@ -392,6 +431,14 @@ if {$reroute} {
             odb::dbWire_destroy $wire
         }
     } else {
+        # A net whose pins did not change is routed again by the incremental
+        # global route only when it is connected afresh.
+        dict for {name net} $drc_nets {
+            foreach member [$net getITerms] {
+                $member disconnect
+                $member connect $net
+            }
+        }
         log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
         eco_restore_wires $held_wires $changed_nets
     }
