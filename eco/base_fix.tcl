@@ -199,12 +199,17 @@ set delay_cell HB1xp67_ASAP7_75t_R
 set setup_room 100.0
 set hold_cells 0
 set passed_over {}
+# The endpoints' names are read before any cell goes in: on run T14 of the
+# top, a path end read after an insertion stopped OpenSTA on an assertion.
 for {set round 0} {$round < 4} {incr round} {
     set inserted 0
+    set names {}
     foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -slack_max 0] {
-        set pin [$end pin]
-        set name [get_full_name $pin]
+        lappend names [get_full_name [$end pin]]
+    }
+    foreach name [lsort -unique $names] {
         if {$name in $passed_over} continue
+        set pin [get_pins $name]
         set setup [get_property $pin slack_max]
         if {$setup < $setup_room} {
             utl::warn FLW 964 [format "Hold at %s left: %.1f ps of setup slack is too little for a delay cell." $name $setup]
