@@ -9,47 +9,47 @@ decoder-failure interrupt. It is built in ASAP7 with OpenROAD-flow-scripts as
 three levels: `fec_slice` (five 256x128 SRAMs, hardened once and placed four
 times), `fec_outer` and `fec_top`.
 
-![fec_top after routing](runs/img/fec_top_t12b.png)
+![fec_top after routing](runs/img/fec_top_t14.png)
 
-`fec_top` after detailed routing (run T12b): the four `fec_slice` instances
-along the south edge, `fec_outer` above the middle channel, and the top's own
-logic in the band, coloured by unit.
+`fec_top` after detailed routing (run T14 of the clean build C2): the four
+`fec_slice` instances along the south edge, `fec_outer` above the middle
+channel, and the top's own logic in the band, coloured by unit; cells stand
+in the top of the middle channel between the slices and down the east one.
 
 ## Status
 
 The design is **not signed off**. Both partitions end `SIGNOFF PASS` at the
-base clock and again at 897.1 ps after the second ECO round of the OTU3e2
-revision (run E2): `fec_slice` (run R9) and `fec_outer` (run R7). A clean
-checkout of `cf5fc30` rebuilt both and both passed again (run C1): the slice
-is R9 byte for byte, while the outer differs from R7 from the clock tree on,
-because R7's tree ran on four threads and the Makefile pins eight; the
-rebuilt outer passes with +98.5 ps setup and +3.5 ps hold.
+base clock and again at 897.1 ps after the ECO round of the OTU3e2
+revision. One `make -j2 NUM_CORES=8 signoff` from an empty build folder at
+`0246615` (run C2) rebuilt them and signed them off again: `fec_slice` is
+run R9 figure for figure (+16.6 ps setup at SS, +5.0 ps hold at FF) and
+`fec_outer` is run C1's (+98.5 ps, +3.5 ps); their OTU3e2 round on those
+databases (run E3) passed as well (+13.1 ps and +87.1 ps at 897.1 ps, 7 Vt
+swaps in the slice, no change in the outer).
 
-The top's database is now run T12b, built by the flow of `e1c522f` on the
-views of R9 and R7: routed, no router violation, GDS, and
-`SIGNOFF OPEN fec_top (not signed off): 26 passed; open: slack, clocks, electrical`.
-Setup between registers, the slice abstract, IR drop and pulse width, all
-open on T8, now pass, and so do DRC and LVS. Open, each under a row in
-`signoff/pending`, are hold (-207 ps at SS and -118 ps at FF from `clk`
-into `axi_clk` in the register file, 674 endpoints), slew (31 pins, the
-scan output ports), the setup of one scan output (-1.5 ps), the register
-file's port skew (66.3 ps) and the clock slew at one funnel leaf (265 ps).
-The hold misses come from the clock chains that T12b set on its first
-global route, whose clock routes detoured: the routed tree came 257 ps
-earlier than that route read, and `axi_clk` ended about 150 ps late. The
-flow of `10185d6` no longer balances on global routes; its global routing
-step stopped in slew repair on T13 (GRT-0232), and the top's first route
-now allows congestion, which has not been through a run yet. The ECO stage that lines the routed tree up and
-repairs hold and slew refused its own result on T12b, because it routed
-the clock nets again, so T12b's routed database is signed off without it,
-and `make` stops at the top's ECO stage. The record is
-[runs/fifth_routing.rst](runs/fifth_routing.rst).
+The top is not signed off. Its last full sign-off is run T12b
+(`SIGNOFF OPEN fec_top: 26 passed; open: slack, clocks, electrical`, the
+table below). The clean build's top, run T14, routed with six M6 shorts at
+the mouth of the middle channel below `fec_outer`, and the make stopped in
+its ECO stage on an assertion in OpenSTA. Sign-off's timing groups on T14
+pass the register file's port skew and the scan output's setup, which were
+open on T12b, and `axi_clk` meets hold; they fail on one clock net into
+the middle channel between the slices, where the placer had put 380 cells
+and whose route detoured round the crowded mouth: 1,029 ps of slew there,
+hold -355.6 ps at FF (237 endpoints), setup -19.5 ps (4 endpoints) and
+pulse width behind it, and 151 slew misses in all. The top's floorplan now
+gives that channel no rows, and the ECO stage reads its hold endpoints
+before it changes the netlist and routes again the nets that the router
+left in a violation; run T15 of that floorplan is described in
+[runs/sixth_routing.rst](runs/sixth_routing.rst).
 
 The figures come from the runs named in the table; [runs/runs.rst](runs/runs.rst)
 gives their commits. R9, E2 and T9 were built by the flows of `b6ba99c` to
 `8d92652`, R7 and T8 by that of `95aa65e` and `b5888aa`, C1 by that of
-`cf5fc30` and T12b by that of `e1c522f`, all on the RTL of `f3f1a28`. The
+`cf5fc30`, T12b by that of `e1c522f`, and C2, E3 and T14 by that of
+`0246615`, all on the RTL of `f3f1a28`. The
 records are
+[runs/sixth_routing.rst](runs/sixth_routing.rst),
 [runs/fifth_routing.rst](runs/fifth_routing.rst),
 [runs/fourth_routing.rst](runs/fourth_routing.rst),
 [runs/third_routing.rst](runs/third_routing.rst),
@@ -78,25 +78,25 @@ failing test.
 | line clock | 929.8 ps (1.0755 GHz) | constraints at 929.8 ps | all |
 | throughput (`bench_frame_cycles`) | at most 3,264 cycles | 3,264 | bench `workload` |
 | latency, first word in to last word out | at most 16,320 cycles | 15,211 in the bench; 16,315 worst case of the schedule | bench `workload`, `spacing` |
-| setup slack, SS, signed off | 0 or better | `fec_outer` +100.6 ps; `fec_slice` +16.6 ps; `fec_top` +4.1 ps between registers (func), and -1.5 ps from `u_slice2/scan_out` to the port `scan_out[2]` (T8: -112.3 ps) | R7, R9, T12b |
-| hold slack, FF, signed off | 0 or better | `fec_outer` +10.0 ps; `fec_slice` +5.0 ps; `fec_top` -118.3 ps at FF and -207.0 ps at SS (674 endpoints in shift at FF, `clk` into `axi_clk` in the register file; T8: -30.7 ps) | R7, R9, T12b |
-| OTU3e2 revision at 897.1 ps, signed off | setup and hold 0 or better, at most 3% of cells added or moved, SLVT at most 35% | `fec_slice` +13.1 ps and +5.0 ps, 7 Vt swaps, 0 added or moved; `fec_outer` +89.1 ps and +10.0 ps, no change; `fec_top` no round yet | E2 |
+| setup slack, SS, signed off | 0 or better | `fec_outer` +98.5 ps; `fec_slice` +16.6 ps; `fec_top` +4.1 ps between registers (func), and -1.5 ps from `u_slice2/scan_out` to the port `scan_out[2]` (T14, timing groups only: -19.5 ps at 4 endpoints, the scan output met) | C2, T12b |
+| hold slack, FF, signed off | 0 or better | `fec_outer` +3.5 ps; `fec_slice` +5.0 ps; `fec_top` -118.3 ps at FF and -207.0 ps at SS (674 endpoints in shift at FF, `clk` into `axi_clk` in the register file; T14, timing groups only: -355.6 ps at FF, 237 endpoints, behind one detoured clock net, `axi_clk` met) | C2, T12b |
+| OTU3e2 revision at 897.1 ps, signed off | setup and hold 0 or better, at most 3% of cells added or moved, SLVT at most 35% | `fec_slice` +13.1 ps and +5.0 ps, 7 Vt swaps, 0 added or moved; `fec_outer` +87.1 ps and +3.5 ps, no change; `fec_top` no round yet | E3 (E2 gave the same for the slice and +89.1 ps, +10.0 ps for R7) |
 | flat timing of the hierarchy | 0 or better | setup -58.3 ps (func, SS, `scan_in[4]` into the first flop of `fec_outer`'s chain, 4 endpoints), otherwise met; hold -207.0 ps (SS) and -118.3 ps (FF), `clk` into `axi_clk` in the register file (T8: setup -112.3 ps, hold -37.4 ps) | T12b |
 | clock arrival across levels | within 46.5 ps of the top's mean | slices +112.9 to +126.2 ps from the top's mean at SS, +77.1 to +87.7 ps at FF; `fec_outer` +33.5 ps; `axi_clk` +150.4 ps; worst skew across a boundary -202.7 ps at SS (`u_slice3/rd_valid` into `u_tx_framer`); sign-off's port skew 66.3 ps (T8: slices +36.5 to +44.5 ps, boundary +155.5 ps) | T12b |
-| global-route overflow | none | 0 at the partitions; `fec_top` 0 on the first route, 5 gcells over by a track after repair, allowed and cleared by the detailed router | R7, R9, T12b |
-| detailed-route, DRC and LVS faults | none | 0, 0, 0 at every level | R7, R9, T12b |
+| global-route overflow | none | 0 at the partitions; `fec_top` 0 on the first route, 5 gcells over by a track after repair, allowed and cleared by the detailed router (T14: 60 gcells after repair, at the middle channel's mouth) | C2, T12b |
+| detailed-route, DRC and LVS faults | none | 0, 0, 0 at every level (T14: 6 M6 shorts left by the router at the middle channel's mouth, DRC and LVS not run) | C2, T12b |
 | utilization on the placed scan netlist | 56% per partition | 55.8% slice, 56.3% outer (57.6% and 57.7% after routing) | R8 and R9, R7 |
 | outlines, channels | slice 2:1, outer square, top 3:2; channels at most 12 um | outlines as in the table above; channel below `fec_outer` 11.90 um; `make check-targets` passes at every level | all, T8 |
 | SRAM orientation | R0, R180, MX or MY only | R180 and MX | R6 |
 | SLVT share | at most 15% at base, 35% after an ECO round | 0.3% slice, 0.2% outer, 0.8% top after routing; 0.37% and 0.19% after E2 | R9, R7, T12b, E2 |
-| IR drop | partitions at most 1% per rail, top at most 2% | `fec_outer` 0.26%; `fec_slice` 0.25%; `fec_top` VDD 1.13%, VSS 1.31% (T8: 1.64%, 2.20%) | R7, R9, T12b |
-| power on the workload, SRAMs at 1.5 mW or more | reported | `fec_outer` 5.41 mW; `fec_slice` 32.91 mW, of which 22.83 mW SRAM; `fec_top` 149.27 mW over all levels | R7, R9, T12b |
+| IR drop | partitions at most 1% per rail, top at most 2% | `fec_outer` 0.24%; `fec_slice` 0.25%; `fec_top` VDD 1.13%, VSS 1.31% (T8: 1.64%, 2.20%) | C2, T12b |
+| power on the workload, SRAMs at 1.5 mW or more | reported | `fec_outer` 5.41 mW; `fec_slice` 32.91 mW, of which 22.83 mW SRAM; `fec_top` 149.27 mW over all levels | C2, T12b |
 | mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (`fec_outer` run), 29 of 30 and 19 of 20 (`fec_slice` run), 27 of 30 and 19 of 20 (`fec_top` run) | R7, R9, T8 |
 | coverage | 90% of lines and branches | 99.93% of lines, 98.79% of branches (`fec_top` run) | T8 |
 | CI time | 180 minutes at most | 22 minutes on a loaded 15-core machine (sign-off and routing running beside it), empty HOME, clean clone | CI of `5fee807` |
 
-The project's own checks, on the databases in the build folder at the time
-of this commit (R9, R7, T12b): the scan shift and capture simulation passes on
+The project's own checks, last run on R9, R7 and T12b (the clean build C2
+stopped before them, so they have not been run on C2 or T14): the scan shift and capture simulation passes on
 the routed netlists of every level (the top's six chains of 5,598, 5,598,
 5,598, 5,598, 4,489 and 43 flops through the partitions' own netlists, 0
 wrong bits, all 155 clock gates enabled in shift); the floorplan targets
