@@ -386,6 +386,39 @@ at FF.
      - not run
      - not counted
      - not counted
+   * - C2
+     - ``fec_slice``, ``fec_outer``
+     - ``make -j2 NUM_CORES=8 signoff`` of ``0246615`` from an empty build folder
+     - routed, GDS, sign-off PASS (both); the slice is R9 figure for figure, the outer C1
+     - +16.6; +98.5
+     - 0; 0
+     - +5.0; +3.5
+     - 0; 0
+     - 0 (router), DRC 0
+     - 34,933; 19,561
+     - as R9; as C1
+   * - E3
+     - ``fec_slice``, ``fec_outer``
+     - ``eco/round1.tcl`` on C2's partitions at 897.1 ps (``make signoff-eco1``)
+     - sign-off PASS (both)
+     - +13.1; +87.1
+     - 0; 0
+     - +5.0; +3.5
+     - no routing
+     - 0 (router)
+     - 7 Vt swaps; none
+     - unchanged
+   * - T14
+     - ``fec_top``
+     - top of C2: flow of ``0246615`` on C2's views
+     - routed with 6 M6 shorts, GDS; sign-off's timing groups only (slack, clocks and electrical fail); ECO stage stopped on an OpenSTA assertion
+     - -19.5 (func, SS, 4 endpoints)
+     - not counted
+     - -355.6 (FF), 237 endpoints (shift)
+     - 0 on the first route; 60 gcells after repair (allowed)
+     - 6 shorts (router)
+     - not counted
+     - not counted
 
 Records
 -------
@@ -417,3 +450,6 @@ Records
   top's clock is late after routing, repair after global routing with fresh
   routes and clock balance on the first routes (T12), and the ECO stage's
   fresh routing mode.
+- ``sixth_routing.rst``: the clean build of every level (C2), the OTU3e2
+  round on its partitions (E3), the top of that build (T14) and its
+  detoured clock net into the middle channel, and the next top (T15).
