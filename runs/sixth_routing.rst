@@ -213,10 +213,12 @@ channel and down the east one.
 
 .. image:: img/fec_top_t14.png
 
-Fix for the next run (``e0a52c7``): the top's floorplan cuts the rows of
-the middle channel too, so that the cells that serve ``fec_outer``'s south
-edge stand in the band beside it, where the tree reaches them directly.
-The west and east channels open into the band and keep their rows.
+The fix tried next (``e0a52c7``, run T15 below) cut the rows of the middle
+channel too, so that the cells that serve ``fec_outer``'s south edge would
+stand in the band beside it, where the tree reaches them directly; the west
+and east channels open into the band and kept their rows. T15 stopped in
+slew repair, and the cut was taken out again, so main's floorplan is
+T14's.
 
 ECO stage on T14
 ----------------
@@ -237,4 +239,36 @@ names (``ECO_ROUTE_DRC``, ``aa7c574``), for the six shorts.
 
 ECO_RESULT_PLACEHOLDER
 
-T15_PLACEHOLDER
+fec_top (T15)
+-------------
+
+T15 ran the flow of ``e0a52c7`` (the middle channel without rows) from
+T14's synthesized netlist, in a work area of its own, to global routing.
+The tree step::
+
+    [INFO FLW-1011] Leaf clknet_3_2_0_u_crossbar.u_funnel.g_block\[3\].block_clk split: 2 of 7 registers, centred 116.2 um from its buffer past a 115.2 um gap, moved to clkbuf_split_0.
+    [INFO FLW-0958] Top tree delayed by 4 stages of 39.0 ps: slices -91.9 ps from the top's mean before, 25.1 ps after.
+    [INFO FLW-0934] axi_clk delayed by 23 buffers of 24.5 ps: 558.3 ps behind clk before, -5.7 ps after.
+
+The first global route ended without overflow (642,589 of 7,988,488
+tracks), and read worse than T14's::
+
+    [INFO FLW-1041] After the first global route: setup -419.1 ps (458 endpoints), hold -326.1 ps (1209 endpoints), 237 slew and 1 capacitance violations.
+
+Slew repair then stopped in legalization::
+
+    [INFO DPL-0034] Detailed placement failed on the following 6 instances:
+    [INFO DPL-0035]  wire11598
+    ...
+    [ERROR DPL-0036] Detailed placement failed.
+
+Slew repair puts its wire buffers on the nets' Steiner trees, and six of
+them fell in the middle channel, now without rows, farther from any row
+than the legalizer looks (500 sites and 100 rows, about 27 um each way).
+Cutting the rows keeps the placer's cells out of the channel but not
+repair's buffers, and the first route's setup shows the cost of the longer
+wires from ``fec_outer``'s south edge. T15 is not taken further. What the
+channel needs is a placement blockage for global placement alone, so that
+the placer keeps the top's logic out while repair can still legalize a
+buffer there, or a tree whose branch into the channel starts inside it;
+neither has been through a run.

@@ -109,10 +109,9 @@ proc cut_rows_across {block x_min y_min x_max y_max} {
 set outer_box [$outer getBBox]
 cut_rows_across $block [$outer_box xMin] [expr {round($slice_top * $dbu)}] [$outer_box xMax] [$outer_box yMin]
 cut_rows_across $block [$outer_box xMin] [$outer_box yMax] [$outer_box xMax] [$core yMax]
-# The middle channel between the slices opens only into the channel below
-# fec_outer. On run T14 the placer put 380 cells there, 21 flops and 14 clock
-# buffers among them, and the clock net that fed them (clknet_5_13_0_clk_regs,
-# 69.8 fF) detoured round the crowded mouth: 1,029 ps of slew at SS and
-# -355.6 ps of hold at FF behind it. It gets no rows either.
-cut_rows_across $block [[[lindex $slices 1] getBBox] xMax] [$core yMin] \
-    [[[lindex $slices 2] getBBox] xMin] [expr {round($slice_top * $dbu)}]
+# The middle channel between the slices keeps its rows. On run T14 the
+# placer put 380 cells there and the clock net that fed them detoured round
+# the crowded mouth below fec_outer (1,029 ps of slew, -355.6 ps of hold);
+# on run T15, with the rows cut, slew repair's wire buffers fell in the
+# channel beyond the legalizer's reach (DPL-0036). A blockage for global
+# placement alone has not been tried (runs/sixth_routing.rst).

@@ -37,11 +37,12 @@ open on T12b, and `axi_clk` meets hold; they fail on one clock net into
 the middle channel between the slices, where the placer had put 380 cells
 and whose route detoured round the crowded mouth: 1,029 ps of slew there,
 hold -355.6 ps at FF (237 endpoints), setup -19.5 ps (4 endpoints) and
-pulse width behind it, and 151 slew misses in all. The top's floorplan now
-gives that channel no rows, and the ECO stage reads its hold endpoints
-before it changes the netlist and routes again the nets that the router
-left in a violation; run T15 of that floorplan is described in
-[runs/sixth_routing.rst](runs/sixth_routing.rst).
+pulse width behind it, and 151 slew misses in all. A floorplan that gave
+that channel no rows (run T15) stopped in slew repair on global routes,
+since repair's buffers then fell beyond the legalizer's reach, and was
+taken out again. The ECO stage now reads its hold endpoints before it
+changes the netlist, and routes again the nets that the router left in a
+violation. The record is [runs/sixth_routing.rst](runs/sixth_routing.rst).
 
 The figures come from the runs named in the table; [runs/runs.rst](runs/runs.rst)
 gives their commits. R9, E2 and T9 were built by the flows of `b6ba99c` to
