@@ -395,8 +395,21 @@ What was not checked
 
 The design is not signed off. Each open item below stands in the pending
 list (``signoff/pending``) with its figure and next step, and the records
-*Third routing pass*, *Fourth routing pass* and *Fifth routing pass* give
-the paths.
+*Third routing pass*, *Fourth routing pass*, *Fifth routing pass* and
+*Sixth routing pass* give the paths.
+
+- A clean build of ``0246615`` (C2, record *Sixth routing pass*) rebuilt
+  both partitions as signed off: ``fec_slice`` equals R9 figure for figure
+  and ``fec_outer`` equals C1, so the hand-off views of the partitions
+  follow from main. Their OTU3e2 round on C2 (E3) passed sign-off. The
+  gathered hand-off folder was not rebuilt from C2.
+- C2's top (T14) routed with six M6 shorts at the middle channel's mouth,
+  and only sign-off's timing groups were run on it: hold -355.6 ps at FF,
+  setup -19.5 ps, 151 slew misses, all behind one clock net into the middle
+  channel between the slices, which detoured; the register file's port
+  skew and the scan output's setup met, and ``axi_clk`` met hold. The make
+  stopped in its ECO stage on an OpenSTA assertion, which the stage now
+  avoids; whether the stage ends on T14 is in the record.
 
 - The top's database is T12b (record *Fifth routing pass*), built on R9's
   and R7's views, sign-off OPEN with 26 groups passing, DRC and LVS among
@@ -408,12 +421,12 @@ the paths.
   ``scan_out[5]`` at 643 ps), the setup of ``scan_out[2]`` (-1.5 ps), the
   register file's port skew (66.3 ps against 46.5 ps) and the clock slew at
   one funnel leaf (265 ps).
-- The top's flow on main (``10185d6``) no longer sets the clock chains on
-  global routes, and has not run yet. Its ECO stage routes every net again,
-  the clock nets among them, and refused its own result on T12b, so
-  ``make`` stops at the top's ECO stage.
-- The rebuilt ``fec_outer`` of a clean build (C1) differs from R7, whose
-  clock tree was built on four threads; the top was built on R7's views.
+- The top's flow on main no longer sets the clock chains on global
+  routes (T14 ran it). Its ECO stage now reroutes only the nets that it
+  changed, since routing every net again moved the clock on T12b.
+- The rebuilt ``fec_outer`` of a clean build (C1, C2) differs from R7,
+  whose clock tree was built on four threads; T12b was built on R7's views,
+  T14 on C2's.
 - ``fec_top`` has no ECO round, and the trial ECO at 897.1 ps has not been
   repeated on T8 or T12b. The top has not been timed with the E2 views.
 - The ECO stage of the top (``eco/base_fix.tcl``) was refused by its checks
