@@ -76,7 +76,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # SCAN CHAINS
 # The line clock's chain runs through fec_outer first and then through the
 # top's own registers. The AXI clock has a chain of its own.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# After the stitch, post_gpl.tcl removes the middle channel's placement
+# blockage (floorplan.tcl).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/fec_top/post_gpl.tcl
 export SCAN_CHAINS = clk:u_outer/scan_out:scan_out[4] axi_clk:scan_in[5]:scan_out[5]
 
 # CLOCK TREE

@@ -109,9 +109,16 @@ proc cut_rows_across {block x_min y_min x_max y_max} {
 set outer_box [$outer getBBox]
 cut_rows_across $block [$outer_box xMin] [expr {round($slice_top * $dbu)}] [$outer_box xMax] [$outer_box yMin]
 cut_rows_across $block [$outer_box xMin] [$outer_box yMax] [$outer_box xMax] [$core yMax]
-# The middle channel between the slices keeps its rows. On run T14 the
-# placer put 380 cells there and the clock net that fed them detoured round
-# the crowded mouth below fec_outer (1,029 ps of slew, -355.6 ps of hold);
-# on run T15, with the rows cut, slew repair's wire buffers fell in the
-# channel beyond the legalizer's reach (DPL-0036). A blockage for global
-# placement alone has not been tried (runs/sixth_routing.rst).
+# The middle channel between the slices opens only into the channel below
+# fec_outer. On run T14 the placer put 380 cells there, 21 flops and 14
+# clock buffers among them, and the clock net that fed them detoured round
+# the crowded mouth (1,029 ps of slew, -355.6 ps of hold behind it). On run
+# T15, with the channel's rows cut, slew repair's wire buffers fell there
+# beyond the legalizer's reach (DPL-0036). The channel keeps its rows and
+# gets a placement blockage for global placement alone, which
+# flow/fec_top/post_gpl.tcl removes, so that later repair can still
+# legalize a buffer in it.
+set channel_blockage [odb::dbBlockage_create $block \
+    [[[lindex $slices 1] getBBox] xMax] [$core yMin] \
+    [[[lindex $slices 2] getBBox] xMin] [expr {round($slice_top * $dbu)}]]
+utl::info FLW 1051 "Placement blockage over the middle channel for global placement: [[$channel_blockage getBBox] xMin] [[$channel_blockage getBBox] yMin] [[$channel_blockage getBBox] xMax] [[$channel_blockage getBBox] yMax] (DBU)."
