@@ -419,6 +419,28 @@ at FF.
      - 6 shorts (router)
      - not counted
      - not counted
+   * - T15
+     - ``fec_top``
+     - flow of ``e0a52c7`` (middle channel without rows) from T14's netlist
+     - stopped in slew repair on global routes (DPL-0036, six wire buffers in the channel)
+     - -419.1 (first route)
+     - not counted
+     - -326.1 (first route)
+     - 0 on the first route
+     - not run
+     - not counted
+     - not counted
+   * - T16
+     - ``fec_top``
+     - flow of ``8502c14`` (placement blockage over the middle channel for global placement) from T14's netlist
+     - global routing without overflow in 17 minutes; detailed routing stopped at 25 violations in its sixth round on guide tiles
+     - -27.6 (flow's view after repair on global routes)
+     - not counted
+     - -63.4 (flow's view after repair on global routes)
+     - 0 after every route
+     - 25 when stopped (router)
+     - not counted
+     - not counted
 
 Records
 -------

@@ -237,7 +237,17 @@ insertion. The stage now reads all the endpoints' names first
 (``e0a52c7``). It also now routes again the nets that the router's report
 names (``ECO_ROUTE_DRC``, ``aa7c574``), for the six shorts.
 
-ECO_RESULT_PLACEHOLDER
+The stage was then run by hand on T14 with both changes, on four threads
+beside the other runs. It read the router's report and went past the
+point of the assertion::
+
+    [INFO FLW-0965] 202 HB1xp67_ASAP7_75t_R cells put in front of hold endpoints.
+
+and then sat in the incremental global route that brings the changed nets
+up to date after hold repair (``global_route -end_incremental``) from
+15:31 to 16:26 UTC, when it was stopped to make room for T16's routing. As
+on T9, the incremental route at the top did not end; on T12b it had. No
+figures after the ECO exist for T14.
 
 fec_top (T15)
 -------------
@@ -272,3 +282,78 @@ channel needs is a placement blockage for global placement alone, so that
 the placer keeps the top's logic out while repair can still legalize a
 buffer there, or a tree whose branch into the channel starts inside it;
 neither has been through a run.
+
+fec_top (T16)
+-------------
+
+T16 ran the flow of ``8502c14`` from T14's synthesized netlist in a work
+area of its own: the middle channel keeps its rows, and a placement
+blockage over it, made with the floorplan, holds global placement out and
+is removed after it (``flow/fec_top/post_gpl.tcl``)::
+
+    [INFO FLW-1051] Placement blockage over the middle channel for global placement: 224400 1080 236088 212352 (DBU).
+    [INFO FLW-1053] Placement blockage over the middle channel removed after global placement; 3 cells stand inside it.
+    [INFO FLW-0958] Top tree delayed by 5 stages of 33.0 ps: slices -161.2 ps from the top's mean before, 3.7 ps after.
+    [INFO FLW-0934] axi_clk delayed by 23 buffers of 24.5 ps: 552.4 ps behind clk before, -11.7 ps after.
+
+Global routing with its repairs took 17 minutes on eight threads, against
+47 for T14, and every route ended without overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global routing step
+     - T14 setup, SS
+     - T14 hold, FF
+     - T14 slew misses
+     - T16 setup, SS
+     - T16 hold, FF
+     - T16 slew misses
+   * - first route
+     - -194.1 ps (180)
+     - -326.8 ps (1,143)
+     - 246
+     - -492.3 ps (244)
+     - -161.3 ps (1,115)
+     - 329
+   * - after slew repair
+     - -309.7 ps (146)
+     - -419.5 ps (168)
+     - 146
+     - -190.4 ps (70)
+     - -56.9 ps (357)
+     - 7
+   * - after setup repair
+     - -129.5 ps (46)
+     - -460.3 ps (213)
+     - 150
+     - -27.6 ps (4)
+     - -63.4 ps (301)
+     - 8
+   * - gcells over capacity after repair
+     - 
+     - 60
+     - 
+     - 
+     - 0
+     - 
+   * - wire after repair
+     - 
+     - 432,207 um
+     - 
+     - 
+     - 404,351 um
+     - 
+
+The figures are the flow's, on global routes, whose clock estimates have
+misled before (fifth routing pass); they are what the step is judged on.
+With the channel empty of the top's logic, slew repair no longer meets the
+crowded mouth, and the routes keep their capacity.
+
+Detailed routing started at 16:27 UTC on eight threads. Its first pass left
+9,180 violations, and at 16:59 it stood at 25 in its sixth round on guide
+tiles (T14's ended its 64 rounds at six). The run was stopped there, so T16
+has no routed database, no sign-off and no layout picture; whether its
+routed tree keeps the global routes' promise is not known. The flow of
+``8502c14`` is main's, and the next top run starts from it.
+

@@ -39,10 +39,18 @@ and whose route detoured round the crowded mouth: 1,029 ps of slew there,
 hold -355.6 ps at FF (237 endpoints), setup -19.5 ps (4 endpoints) and
 pulse width behind it, and 151 slew misses in all. A floorplan that gave
 that channel no rows (run T15) stopped in slew repair on global routes,
-since repair's buffers then fell beyond the legalizer's reach, and was
-taken out again. The ECO stage now reads its hold endpoints before it
+since repair's buffers then fell beyond the legalizer's reach. The flow on
+main keeps the rows and holds global placement out of the channel with a
+placement blockage that it removes afterwards (run T16): its global
+routing step took 17 minutes against 47, ended every route without
+overflow, and left setup at -27.6 ps (4 endpoints), hold at -63.4 ps and 8
+slew misses in the flow's view, against -129.5 ps, -460.3 ps and 150 on
+T14. T16 was stopped in detailed routing, at 25 violations and falling, so
+it has no routed figures yet. The ECO stage now reads its hold endpoints before it
 changes the netlist, and routes again the nets that the router left in a
-violation. The record is [runs/sixth_routing.rst](runs/sixth_routing.rst).
+violation; on T14 its incremental global route after hold repair had not
+ended after 55 minutes. The record is
+[runs/sixth_routing.rst](runs/sixth_routing.rst).
 
 The figures come from the runs named in the table; [runs/runs.rst](runs/runs.rst)
 gives their commits. R9, E2 and T9 were built by the flows of `b6ba99c` to
@@ -94,7 +102,7 @@ failing test.
 | power on the workload, SRAMs at 1.5 mW or more | reported | `fec_outer` 5.41 mW; `fec_slice` 32.91 mW, of which 22.83 mW SRAM; `fec_top` 149.27 mW over all levels | C2, T12b |
 | mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (`fec_outer` run), 29 of 30 and 19 of 20 (`fec_slice` run), 27 of 30 and 19 of 20 (`fec_top` run) | R7, R9, T8 |
 | coverage | 90% of lines and branches | 99.93% of lines, 98.79% of branches (`fec_top` run) | T8 |
-| CI time | 180 minutes at most | 22 minutes on a loaded 15-core machine (sign-off and routing running beside it), empty HOME, clean clone | CI of `5fee807` |
+| CI time | 180 minutes at most | 15 minutes on a loaded 15-core machine (routing and an ECO running beside it), empty HOME, clean clone | CI of `6c8314c` |
 
 The project's own checks, last run on R9, R7 and T12b (the clean build C2
 stopped before them, so they have not been run on C2 or T14): the scan shift and capture simulation passes on
