@@ -433,12 +433,12 @@ at FF.
    * - T16
      - ``fec_top``
      - flow of ``8502c14`` (placement blockage over the middle channel for global placement) from T14's netlist
-     - global routing without overflow in 17 minutes; detailed routing stopped at 25 violations in its sixth round on guide tiles
+     - global routing without overflow in 17 minutes; detailed routing to no violation (367,716 um) in 36; not signed off
      - -27.6 (flow's view after repair on global routes)
      - not counted
      - -63.4 (flow's view after repair on global routes)
      - 0 after every route
-     - 25 when stopped (router)
+     - 0 (router)
      - not counted
      - not counted
 

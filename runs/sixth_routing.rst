@@ -350,10 +350,9 @@ misled before (fifth routing pass); they are what the step is judged on.
 With the channel empty of the top's logic, slew repair no longer meets the
 crowded mouth, and the routes keep their capacity.
 
-Detailed routing started at 16:27 UTC on eight threads. Its first pass left
-9,180 violations, and at 16:59 it stood at 25 in its sixth round on guide
-tiles (T14's ended its 64 rounds at six). The run was stopped there, so T16
-has no routed database, no sign-off and no layout picture; whether its
-routed tree keeps the global routes' promise is not known. The flow of
-``8502c14`` is main's, and the next top run starts from it.
-
+Detailed routing took 36 minutes on eight threads. Its first pass left
+9,180 violations; it ended with none, and 367,716 um of wire against T14's
+385,221 um and six shorts. The final report and GDS were being written
+when this record was made; T16 has no sign-off and no layout picture yet,
+so whether its routed tree keeps the global routes' promise is not known.
+The flow of ``8502c14`` is main's, and the next top run starts from it.

@@ -45,8 +45,8 @@ placement blockage that it removes afterwards (run T16): its global
 routing step took 17 minutes against 47, ended every route without
 overflow, and left setup at -27.6 ps (4 endpoints), hold at -63.4 ps and 8
 slew misses in the flow's view, against -129.5 ps, -460.3 ps and 150 on
-T14. T16 was stopped in detailed routing, at 25 violations and falling, so
-it has no routed figures yet. The ECO stage now reads its hold endpoints before it
+T14, and detailed routing ended with no violation (T14: six shorts); T16
+has not been signed off yet. The ECO stage now reads its hold endpoints before it
 changes the netlist, and routes again the nets that the router left in a
 violation; on T14 its incremental global route after hold repair had not
 ended after 55 minutes. The record is
