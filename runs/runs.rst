@@ -433,10 +433,10 @@ at FF.
    * - T16
      - ``fec_top``
      - flow of ``8502c14`` (placement blockage over the middle channel for global placement) from T14's netlist
-     - global routing without overflow in 17 minutes; detailed routing to no violation (367,716 um) in 36; not signed off
-     - -27.6 (flow's view after repair on global routes)
-     - not counted
-     - -63.4 (flow's view after repair on global routes)
+     - routed, GDS; global routing without overflow in 17 minutes, detailed routing to no violation (367,716 um) in 36; sign-off's timing groups only (setup met; hold, slew and clock slew open)
+     - met (timing groups)
+     - 0
+     - -22.6 (FF), 181 endpoints; -15.0 (SS)
      - 0 after every route
      - 0 (router)
      - not counted

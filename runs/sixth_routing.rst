@@ -352,7 +352,29 @@ crowded mouth, and the routes keep their capacity.
 
 Detailed routing took 36 minutes on eight threads. Its first pass left
 9,180 violations; it ended with none, and 367,716 um of wire against T14's
-385,221 um and six shorts. The final report and GDS were being written
-when this record was made; T16 has no sign-off and no layout picture yet,
-so whether its routed tree keeps the global routes' promise is not known.
+385,221 um and six shorts. The final report and GDS followed. Sign-off's
+timing groups on T16's final database
+(``--only parasitics,corners,slack,clocks,electrical``)::
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 17 pins over; worst u_slice0/xb_mask[37] 0.6743 ns (at most 0.32), u_slice1/xb_mask[37] 0.5914 ns
+    FAIL  slack        24 of 31 items passed
+            fail pending/output_setup/func/SS: nothing fails under the pending row
+            fail hold/func/SS: -0.015027 ns, u_outer/stat_tag[1] to u_crossbar.u_return.in_done_tag[1]$_DFF_P_/D; 8 of 7881 endpoints miss
+            fail hold/func/FF: -0.022579 ns, u_crossbar.xb_sram[6]$_DFF_P_/QN to u_slice2/xb_sram[0]; 181 of 7881 endpoints miss
+            fail hold/shift/FF: -0.022579 ns; 181 of 11160 endpoints miss
+    FAIL  clocks       14 of 17 items passed
+            fail pending/port_skew/*: nothing fails under the pending row
+            fail slew/func/TT: 252.91 ps (at most 60), u_crossbar.u_funnel.g_block[3].held[0]$_DFF_P_/CLK; 12 of 3266 pins over
+
+Setup is met in every mode and corner, for the first time on a top, and so
+are the register file's port skew and the scan outputs. Hold misses by
+22.6 ps at FF (181 endpoints, crossings into the slices) and 15.0 ps at SS,
+17 pins break the slew limit (the crossbar masks into ``u_slice0`` and
+``u_slice1``) and one funnel leaf's clock slew is 253 ps, all of which the
+ECO stage is for. The build folder's ``fec_top`` is T16 now. T16 has not
+been through the ECO stage, the other sign-off groups or the own checks.
+
+.. image:: img/fec_top_t16.png
+
 The flow of ``8502c14`` is main's, and the next top run starts from it.

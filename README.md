@@ -9,12 +9,12 @@ decoder-failure interrupt. It is built in ASAP7 with OpenROAD-flow-scripts as
 three levels: `fec_slice` (five 256x128 SRAMs, hardened once and placed four
 times), `fec_outer` and `fec_top`.
 
-![fec_top after routing](runs/img/fec_top_t14.png)
+![fec_top after routing](runs/img/fec_top_t16.png)
 
-`fec_top` after detailed routing (run T14 of the clean build C2): the four
-`fec_slice` instances along the south edge, `fec_outer` above the middle
-channel, and the top's own logic in the band, coloured by unit; cells stand
-in the top of the middle channel between the slices and down the east one.
+`fec_top` after detailed routing (run T16): the four `fec_slice` instances
+along the south edge, `fec_outer` above the middle channel, and the top's
+own logic in the band, coloured by unit; the middle channel between the
+slices is held empty during global placement.
 
 ## Status
 
@@ -45,8 +45,12 @@ placement blockage that it removes afterwards (run T16): its global
 routing step took 17 minutes against 47, ended every route without
 overflow, and left setup at -27.6 ps (4 endpoints), hold at -63.4 ps and 8
 slew misses in the flow's view, against -129.5 ps, -460.3 ps and 150 on
-T14, and detailed routing ended with no violation (T14: six shorts); T16
-has not been signed off yet. The ECO stage now reads its hold endpoints before it
+T14, and detailed routing ended with no violation (T14: six shorts).
+Sign-off's timing groups on T16 meet setup in every mode and corner, the
+port skew and the scan outputs, and leave hold at -22.6 ps at FF (181
+endpoints), 17 slew misses (worst 674 ps) and one funnel leaf's clock slew
+(253 ps), for the ECO stage; T16 has not been through that stage, the
+other groups or the own checks. The ECO stage now reads its hold endpoints before it
 changes the netlist, and routes again the nets that the router left in a
 violation; on T14 its incremental global route after hold repair had not
 ended after 55 minutes. The record is
