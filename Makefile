@@ -302,17 +302,22 @@ eco = base=$(ECO_HOME)/$(1)/results/asap7/$(1)/base; \
 	mkdir -p $$eco && cp $$saved/6_final.sdc $$eco/5_route.sdc && \
 	timeout $(ECO_TIMEOUT) $(call orfs,$(1)) WORK_HOME=$(ECO_HOME)/$(1) FLOW_VARIANT=eco \
 	run RUN_SCRIPT=$(CURDIR)/eco/base_fix.tcl ECO_SOURCE=$$saved RUN_LOG_NAME_STEM=5_4_eco \
-	ECO_ROUTE_DRC=$(ECO_HOME)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt && \
+	ECO_ROUTE_DRC=$(ECO_HOME)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt $(ECO_SETTINGS_$(1)) && \
 	$(call orfs,$(1)) WORK_HOME=$(ECO_HOME)/$(1) FLOW_VARIANT=eco do-finish do-gds && \
 	for file in $(ECO_FILES); do cp -p $$eco/$$file $$base/$$file || exit 1; done && \
 	touch $$base/eco.done
 
-ECO_INPUTS = eco/base_fix.tcl eco/clock_balance.tcl flow/fec_top/clock_procs.tcl
+# The clock balance, the clock wire repeaters and the ECO settings serve the
+# top alone (eco/settings.mk sets none for the partitions), so only the top's
+# stage depends on them.
+include eco/settings.mk
+ECO_INPUTS = eco/base_fix.tcl
+TOP_ECO_INPUTS = $(ECO_INPUTS) eco/clock_balance.tcl eco/clock_wires.tcl eco/settings.mk flow/fec_top/clock_procs.tcl
 $(call results,fec_slice)/eco.done: $(call results,fec_slice)/6_final.odb $(ECO_INPUTS)
 	$(call eco,fec_slice)
 $(call results,fec_outer)/eco.done: $(call results,fec_outer)/6_final.odb $(ECO_INPUTS)
 	$(call eco,fec_outer)
-$(call results,fec_top)/eco.done: $(call results,fec_top)/6_final.odb $(ECO_INPUTS)
+$(call results,fec_top)/eco.done: $(call results,fec_top)/6_final.odb $(TOP_ECO_INPUTS)
 	$(call eco,fec_top)
 
 .PHONY: eco-slice eco-outer eco-top

@@ -146,6 +146,14 @@ if {$fresh_route} {
     log_cmd global_route -start_incremental
 }
 
+# CLOCK WIRES
+# Repeaters on clock wires whose register pins see too slow an edge
+# (eco/clock_wires.tcl), for a level that sets ECO_CLOCK_SLEW.
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+    source [file join [file dirname [file normalize [info script]]] clock_wires.tcl]
+    eco_clock_wires $::env(ECO_CLOCK_SLEW)
+}
+
 # CLOCK BALANCE
 if {[info exists ::env(FEC_SLICE_VIEWS)]} {
     source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
@@ -181,11 +189,13 @@ utl::info FLW 969 "$port_buffers input ports given a buffer."
 # level sets it.
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 15}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+# Setup repair aims ECO_SETUP_MARGIN ps over zero, 5 unless the level sets it.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 log_cmd repair_design -verbose -slew_margin $slew_margin -cap_margin $slew_margin
 
 # SETUP AT THE SLOW CORNER
 # Only Vt swaps and sizing, which keep the pins and most of the wiring.
-log_cmd repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup" \
+log_cmd repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup" \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 
 # HOLD AT THE FAST CORNER
@@ -239,7 +249,7 @@ if {[llength [$block getInsts]] > $cells_before_hold} {
         log_cmd global_route -start_incremental
     }
     log_cmd repair_design -verbose -slew_margin $slew_margin -cap_margin $slew_margin
-    log_cmd repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup" \
+    log_cmd repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup" \
         -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 }
 
