@@ -10,13 +10,13 @@
 #   clock wire repeaters (eco/clock_wires.tcl). On run T16 a leaf of the
 #   funnel's gated tree reached registers 131 um from its buffer, at
 #   252.9 ps at TT.
-# - ECO_SLEW_MARGIN, ECO_SETUP_MARGIN, ECO_HOLD_MARGIN: the ECO's repairs
-#   judge the nets that they change on global-route estimates. On T16 they
-#   aimed 15% under the slew limit, 5 ps over zero setup slack and 10 ps over
-#   zero hold slack, and after the ECO's detailed route u_slice0/xb_mask[37]
-#   stood at 402.9 ps, the crossbar mask path into u_slice0 at -8.6 ps of
-#   setup (its last two BUFx3 at 91 and 94 ps of slew) and seven tx framer
-#   registers at -5.2 ps of hold at FF. The top's ECO aims at the flow's own
-#   slew margin (30%), 30 ps of setup and 15 ps of hold; a 20 ps hold margin
-#   put 2,733 hold buffers in, against 594 at 10 ps.
-ECO_SETTINGS_fec_top = ECO_CLOCK_SLEW=60 ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=15
+# - ECO_SETUP_MARGIN: the ECO's repairs judge the nets that they change on
+#   global-route estimates. On T16, with setup repair aiming 5 ps over zero,
+#   the crossbar mask path into u_slice0 ended at -8.6 ps after the ECO's
+#   detailed route, its last two BUFx3 at 91 and 94 ps of slew (T16e1). The
+#   top's setup repair, which only swaps Vt and sizes, aims 30 ps over zero.
+#   Slew and hold keep their margins (15% and the flow's 10 ps): aiming 30%
+#   under the slew limit and 15 ps over zero hold (T16e2) put 1,679 cells
+#   in against 668, and its detailed route still stood at 11,342 violations
+#   after four passes, when it was stopped.
+ECO_SETTINGS_fec_top = ECO_CLOCK_SLEW=60 ECO_SETUP_MARGIN=30
