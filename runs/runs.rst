@@ -441,6 +441,61 @@ at FF.
      - 0 (router)
      - not counted
      - not counted
+   * - T16e1
+     - ``fec_top``
+     - ECO stage of ``d80b6d8`` on T16
+     - refused (FLW-0968): setup 45 ps worse; 668 cells added; detailed route to no violation
+     - -8.6 (ECO's extraction)
+     - not counted
+     - -5.2 (FF), 7 endpoints
+     - incremental route ended
+     - 0 (router)
+     - +668
+     - not counted
+   * - T16e2
+     - ``fec_top``
+     - ECO stage of ``a75c164`` on T16 (slew margin 30%, hold margin 15 ps)
+     - stopped: 1,679 cells added, detailed route at 11,342 violations after four passes
+     - not reached
+     - not reached
+     - not reached
+     - incremental route ended
+     - not reached
+     - +1,679
+     - not counted
+   * - T16e3
+     - ``fec_top``
+     - ECO stage of ``a354c0b`` on T16 (clock wire repeaters, setup margin 30 ps)
+     - routed, GDS; sign-off FAIL on levels (the partitions' GDS written again after their sign-off) and record (figures of T12b); open: slack, clocks, electrical (pending); IR 0.84% and 0.88%; DRC, LVS pass
+     - +0.5 (func, SS)
+     - 0
+     - -3.4 (FF), 5 endpoints; met at SS
+     - incremental route ended
+     - 0 (router)
+     - +668 (19,221 in all)
+     - not counted
+   * - X2
+     - ``fec_top``
+     - ``eco/trial.tcl`` at 897.1 ps on T16e3, views of E3
+     - trial met setup and hold, not slew (6 misses, as at base); no detailed route
+     - -32.2 before, +11.0 after
+     - 11 before, 0 after
+     - -3.4 before, +0.3 after (FF)
+     - incremental route only
+     - not run
+     - 5 added, 3 resized, 9 swapped, 3 moved (0.04%)
+     - SLVT 0.6%
+   * - C3
+     - all
+     - ``make -j2 NUM_CORES=8 signoff`` from an empty build at ``d80b6d8``, carried to ``a354c0b`` (below)
+     - partitions signed off (PASS, as C2); top bit for bit T16, its ECO stage as T16e3; final netlists and top DEF byte for byte those of C2 and T16e3; top sign-off not recorded here
+     - as C2; top as T16e3
+     - as C2
+     - as C2; top as T16e3
+     - as C2
+     - as C2
+     - as C2
+     - as C2
 
 Records
 -------
@@ -474,4 +529,7 @@ Records
   fresh routing mode.
 - ``sixth_routing.rst``: the clean build of every level (C2), the OTU3e2
   round on its partitions (E3), the top of that build (T14) and its
-  detoured clock net into the middle channel, and the next top (T15).
+  detoured clock net into the middle channel, and the next tops (T15, T16).
+- ``seventh_routing.rst``: the top's ECO stage on T16 (T16e1 to T16e3),
+  clock wire repeaters, the sign-off of T16e3, the trial ECO at 897.1 ps on
+  the top (X2), the own checks on T16e3, and the clean build C3.
