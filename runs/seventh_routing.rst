@@ -316,7 +316,43 @@ stage on eight threads the same figures as T16e3 on four::
 
 The final netlists of all three levels and the top's final DEF are byte for
 byte those of the main build (C2's partitions and T16e3), so the sign-off
-of T16e3 above judges C3's databases. When this record was written
-(22:40 UTC) C3's make had signed off ``fec_slice`` (PASS, 29 groups),
-``fec_outer`` (PASS) and ``fec_outer_eco`` (PASS, 29) and was in the top's
-sign-off; its later verdicts are not in this record.
+of T16e3 above judges C3's databases. The last ``make -j2 NUM_CORES=8
+signoff`` of C3, at ``a354c0b``, signed off the partitions and their OTU3e2
+revision again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup, SS
+     - hold, FF
+     - IR drop
+     - power
+   * - ``fec_slice``
+     - PASS, 29 groups
+     - +16.6 ps
+     - +5.0 ps
+     - 0.25%
+     - 32.91 mW
+   * - ``fec_outer``
+     - PASS, 28 groups
+     - +98.5 ps
+     - +3.5 ps
+     - 0.24%
+     - 5.41 mW
+   * - ``fec_slice_eco`` (897.1 ps)
+     - PASS, 30 groups
+     - +13.1 ps
+     - +5.0 ps
+     - 0.26%
+     - 33.79 mW
+   * - ``fec_outer_eco`` (897.1 ps)
+     - PASS, 29 groups
+     - +87.1 ps
+     - +3.5 ps
+     - 0.25%
+     - 5.60 mW
+
+When this record was written (22:55 UTC) the make was in the top's
+sign-off; its verdict and the own checks after it are not in this record.

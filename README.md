@@ -23,9 +23,10 @@ base clock and again at 897.1 ps after the ECO round of the OTU3e2
 revision. A `make -j2 NUM_CORES=8 signoff` from an empty build folder
 (run C3, started at `d80b6d8` and carried to `a354c0b`, see
 [runs/seventh_routing.rst](runs/seventh_routing.rst)) rebuilt every level
-and signed both partitions off again, figure for figure as C2 (`fec_slice`
-+16.6 ps setup at SS and +5.0 ps hold at FF, `fec_outer` +98.5 ps and
-+3.5 ps); its top reproduced the routed database T16 bit for bit and its
+and signed both partitions and their OTU3e2 revision off again, figure for
+figure as C2 and E3 (`fec_slice` +16.6 ps setup at SS and +5.0 ps hold at
+FF, `fec_outer` +98.5 ps and +3.5 ps; at 897.1 ps +13.1 ps and +87.1 ps);
+its top reproduced the routed database T16 bit for bit and its
 ECO stage the figures of T16e3 below.
 
 The top is not signed off. Its routed database T16 went through the ECO
