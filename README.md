@@ -111,7 +111,7 @@ change needs a reason from a report, a review or a failing test.
 | power on the workload, SRAMs at 1.5 mW or more | reported | `fec_outer` 5.41 mW; `fec_slice` 32.91 mW, of which 22.83 mW SRAM; `fec_top` 12.31 mW in its own cells (T16e3; the partitions count in only through a passing `levels`), 149.27 mW over all levels on T12b | C2, T16e3, T12b |
 | mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (`fec_outer` run), 29 of 30 and 19 of 20 (`fec_slice` run), 27 of 30 and 19 of 20 (`fec_top` run) | R7, R9, T8 |
 | coverage | 90% of lines and branches | 99.93% of lines, 98.79% of branches (`fec_top` run) | T8 |
-| CI time | 180 minutes at most | 15 minutes on a loaded 15-core machine (routing and an ECO running beside it), empty HOME, clean clone | CI of `6c8314c` |
+| CI time | 180 minutes at most | 16 minutes on a loaded 15-core machine (sign-off runs beside it), empty HOME, clean clone | CI of `1b68376` |
 
 The project's own checks, last run on C2's partitions and T16e3 (the
 clean build C3 has the same final netlists): the scan shift and capture
