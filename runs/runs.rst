@@ -488,7 +488,7 @@ at FF.
    * - C3
      - all
      - ``make -j2 NUM_CORES=8 signoff`` from an empty build at ``d80b6d8``, carried to ``a354c0b`` (below)
-     - partitions signed off (PASS, as C2); top bit for bit T16, its ECO stage as T16e3; final netlists and top DEF byte for byte those of C2 and T16e3; top sign-off not recorded here
+     - partitions signed off (PASS, as C2); top bit for bit T16, its ECO stage as T16e3; final netlists and top DEF byte for byte those of C2 and T16e3; top sign-off FAIL on two pending rows that ``a354c0b`` still had and on record, levels PASS, 149.37 mW over all levels
      - as C2; top as T16e3
      - as C2
      - as C2; top as T16e3

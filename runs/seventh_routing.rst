@@ -354,5 +354,22 @@ revision again:
      - 0.25%
      - 5.60 mW
 
-When this record was written (22:55 UTC) the make was in the top's
-sign-off; its verdict and the own checks after it are not in this record.
+The top's sign-off in C3 (82 minutes, beside other runs) ended::
+
+    PASS  levels       2 of 2 items passed
+    PASS  power        4 of 4 items passed        (149.37 mW over all levels)
+    FAIL  slack        28 of 31 items passed
+            fail pending/output_setup/func/SS: nothing fails under the pending row
+    FAIL  clocks       14 of 17 items passed
+            fail pending/port_skew/*: nothing fails under the pending row
+    FAIL  record       15 of 17 items passed
+            fail cell_area_um2: 2828.5, recorded as 2691.2 (within 53.8)
+            fail hold_slack_ns: -0.003371, recorded as -0.20698 (within 0.0186)
+    SIGNOFF FAIL fec_top (not signed off): 26 passed; failed: slack, clocks, record; open: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure is T16e3's. ``a354c0b`` still had the two pending rows that
+T16e3 no longer fails (removed in ``1b68376``), and ``runs/signoff.csv`` held
+T12b's figures; with the partitions' own sign-off on the same GDS,
+``levels`` passed and the top's power counts every level. The make stopped
+at the top's failed sign-off, so C3 did not reach the own checks; they ran
+on the main build's byte-identical files (above).
