@@ -466,7 +466,7 @@ at FF.
    * - T16e3
      - ``fec_top``
      - ECO stage of ``a354c0b`` on T16 (clock wire repeaters, setup margin 30 ps)
-     - routed, GDS; sign-off FAIL on levels (the partitions' GDS written again after their sign-off) and record (figures of T12b); open: slack, clocks, electrical (pending); IR 0.84% and 0.88%; DRC, LVS pass
+     - routed, GDS; sign-off OPEN (26 passed; open: slack, clocks, electrical, all pending) with ``--record``, after a first run failed on levels (partitions' GDS written again after their sign-off) and record; IR 0.84% and 0.88%; DRC, LVS pass; 149.37 mW
      - +0.5 (func, SS)
      - 0
      - -3.4 (FF), 5 endpoints; met at SS

@@ -181,6 +181,19 @@ two failures are the build folder's and the record's, not the layout's:
 - ``record``: ``runs/signoff.csv`` holds T12b's figures. It is written
   again by a ``--record`` run of the top once ``levels`` passes.
 
+Both partitions were then signed off again in that build folder
+(``fec_slice`` PASS, 29 groups; ``fec_outer`` PASS, 28), and the top with
+``--record``::
+
+    signoff run signoff/fec_top.toml -j 6 --record --out build/signoff/fec_top
+    PASS  levels       2 of 2 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... cell_area_um2=2828.5 wire_length_um=3.679e+05 power_mw=149.37 period_ns=0.9298 setup_slack_ns=0.000513 hold_slack_ns=-0.003371 ...
+    SIGNOFF OPEN fec_top (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every failing item of that run lies under a pending row (hold, slew, clock
+slew). ``runs/signoff.csv`` carries its figures.
+
 Passed as well: lock, design, bench (16 items), coverage, gatesim, size,
 equiv, rtl, structure, crossings, placement, macros, grid, routing, power,
 corners, parasitics, sdc, constrained, exceptions, goals (throughput

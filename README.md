@@ -31,13 +31,11 @@ ECO stage the figures of T16e3 below.
 
 The top is not signed off. Its routed database T16 went through the ECO
 stage (run T16e3), which now puts repeaters on clock wires whose registers
-see too slow an edge and aims its setup repair 30 ps over zero. Its sign-off ended `SIGNOFF FAIL
-fec_top: 25 passed; failed: levels, record; open: slack, clocks,
-electrical`: `levels` because the partitions' GDS files in that build
-folder had been written again after their own sign-off, and `record`
-because `runs/signoff.csv` still holds T12b's figures; both need runs of
-the partitions' and the top's sign-off again (with `--record` for the top),
-which this commit does not have.
+see too slow an edge and aims its setup repair 30 ps over zero. Its sign-off, run with `--record` after the partitions'
+own sign-off on the same GDS, ends `SIGNOFF OPEN fec_top (not signed off):
+26 passed; open: slack, clocks, electrical`, every failing item under a
+pending row. C3's own top sign-off at `a354c0b` failed on two pending rows
+that T16e3 no longer fails (removed since) and on the record.
 Setup is met in every mode and corner (+0.5 ps at SS), and so are the
 register file's port skew and the scan outputs; what is open is in
 `signoff/pending`: hold -3.4 ps at FF at five tx framer registers (T16
@@ -96,7 +94,7 @@ change needs a reason from a report, a review or a failing test.
 | line clock | 929.8 ps (1.0755 GHz) | constraints at 929.8 ps | all |
 | throughput (`bench_frame_cycles`) | at most 3,264 cycles | 3,264 | bench `workload` |
 | latency, first word in to last word out | at most 16,320 cycles | 15,211 in the bench; 16,315 worst case of the schedule | bench `workload`, `spacing` |
-| setup slack, SS, signed off | 0 or better | `fec_outer` +98.5 ps; `fec_slice` +16.6 ps; `fec_top` +0.5 ps, every mode and corner, scan outputs included (sign-off FAIL on levels and record, above) | C2, C3, T16e3 |
+| setup slack, SS, signed off | 0 or better | `fec_outer` +98.5 ps; `fec_slice` +16.6 ps; `fec_top` +0.5 ps, every mode and corner, scan outputs included (sign-off OPEN) | C2, C3, T16e3 |
 | hold slack, FF, signed off | 0 or better | `fec_outer` +3.5 ps; `fec_slice` +5.0 ps; `fec_top` -3.4 ps at FF (5 tx framer registers from `u_slice1/rd_data`), met at SS (T16 before the ECO: -22.6 ps, 181 endpoints) | C2, C3, T16e3 |
 | OTU3e2 revision at 897.1 ps, signed off | setup and hold 0 or better, at most 3% of cells added or moved, SLVT at most 35% | `fec_slice` +13.1 ps and +5.0 ps, 7 Vt swaps, 0 added or moved; `fec_outer` +87.1 ps and +3.5 ps, no change; `fec_top` no round yet (its trial X2 reaches +11.0 ps and +0.3 ps with 0.04% of cells added or moved, 6 slew misses left) | E3, C3 (E2 gave the same for the slice and +89.1 ps, +10.0 ps for R7), X2 |
 | flat timing of the hierarchy | 0 or better | setup -54.9 ps (func, SS, `u_crossbar.xb_mask[40]` into `u_slice0`, 5 endpoints), met at FF and in shift; hold -13.5 ps (SS, 29 endpoints) and -15.7 ps (FF, 30 endpoints, `u_tx_framer.data[168]`) (T12b: setup -58.3 ps, hold -207.0 ps) | T16e3 |
@@ -108,7 +106,7 @@ change needs a reason from a report, a review or a failing test.
 | SRAM orientation | R0, R180, MX or MY only | R180 and MX | R6 |
 | SLVT share | at most 15% at base, 35% after an ECO round | 0.3% slice, 0.2% outer, 0.5% top after routing; 0.37% and 0.21% after E3; 0.6% in the top's trial X2 | C2, T16e3, E3, X2 |
 | IR drop | partitions at most 1% per rail, top at most 2% | `fec_outer` 0.24%; `fec_slice` 0.25%; `fec_top` VDD 0.84%, VSS 0.88% (T12b: 1.13%, 1.31%) | C2, T16e3 |
-| power on the workload, SRAMs at 1.5 mW or more | reported | `fec_outer` 5.41 mW; `fec_slice` 32.91 mW, of which 22.83 mW SRAM; `fec_top` 12.31 mW in its own cells (T16e3; the partitions count in only through a passing `levels`), 149.27 mW over all levels on T12b | C2, T16e3, T12b |
+| power on the workload, SRAMs at 1.5 mW or more | reported | `fec_outer` 5.41 mW; `fec_slice` 32.91 mW, of which 22.83 mW SRAM; `fec_top` 149.37 mW over all levels, 12.31 mW of it in the top's own cells | C2, T16e3 |
 | mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (`fec_outer` run), 29 of 30 and 19 of 20 (`fec_slice` run), 27 of 30 and 19 of 20 (`fec_top` run) | R7, R9, T8 |
 | coverage | 90% of lines and branches | 99.93% of lines, 98.79% of branches (`fec_top` run) | T8 |
 | CI time | 180 minutes at most | 16 minutes on a loaded 15-core machine (sign-off runs beside it), empty HOME, clean clone | CI of `1b68376` |
