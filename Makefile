@@ -64,19 +64,29 @@ top-place: floorplan-top
 
 # CLOCK TREE, ROUTING, FILL AND GDS
 # A change to the tree scripts clears the tree and every later stage.
+# ORFS merges the GDS again on every call of its finish target (the merge
+# has a phony prerequisite), and each merge gives a new checksum, which the
+# top's sign-off holds each partition's report to. A GDS newer than its DEF
+# and than every GDS that it takes in is therefore kept.
 .PHONY: slice-final outer-final top-final
 slice-final: slice-place
 	$(call stale_tree,fec_slice)
-	$(call orfs,fec_slice) finish
+	$(call final,fec_slice)
 	python3 flow/restamp.py record fec_slice
 outer-final: outer-place
 	$(call stale_tree,fec_outer)
-	$(call orfs,fec_outer) finish
+	$(call final,fec_outer)
 	python3 flow/restamp.py record fec_outer
 top-final: top-place
 	$(call stale_tree,fec_top)
-	$(call orfs,fec_top) finish
+	$(call final,fec_top,$(call results,fec_slice)/6_final.gds $(call results,fec_outer)/6_final.gds)
 	python3 flow/restamp.py record fec_top
+
+final = $(call orfs,$(1)) $(CURDIR)/$(call results,$(1))/6_final.v $(CURDIR)/$(call results,$(1))/6_final.sdc && \
+	gds=$(call results,$(1))/6_final.gds; \
+	if [ -f $$gds ] && [ -z "$$(find $(call results,$(1))/6_final.def $(2) -newer $$gds)" ]; then \
+	echo "$(1): $$gds is newer than its DEF and its macros' GDS, kept"; \
+	else $(call orfs,$(1)) finish; fi
 
 TREE_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl
 
@@ -197,7 +207,7 @@ bumps: eco-top
 # The own checks read every level's final files, so they start once the
 # top is signed off, also under make -j; -k runs all of them when one fails.
 signoff: signoff-top signoff-eco1
-	$(MAKE) --no-print-directory -k own-checks xcheck scan-sim
+	$(MAKE) --no-print-directory -k own-checks own-checks-eco1 xcheck scan-sim
 
 # OWN SIGN-OFF CHECKS
 # Flat timing of the whole hierarchy in sta, clock arrival across the levels
@@ -209,8 +219,10 @@ CHECK_STAGE ?= 6_final
 FLAT_SPEF ?= required
 FLAT_TIMEOUT ?= 3600
 
-.PHONY: own-checks flat-timing check-skew check-targets flat-netlists
+.PHONY: own-checks own-checks-eco1 flat-timing check-skew check-targets flat-netlists
 own-checks: flat-timing check-skew check-targets
+own-checks-eco1:
+	$(MAKE) --no-print-directory -k FLAT_REVISION=eco1 flat-timing check-skew
 
 flat-netlists:
 ifneq ($(CHECK_STAGE),6_final)
@@ -233,14 +245,20 @@ check-skew: flat-netlists
 	$(call flat_sessions,func,skew)
 
 # Each corner takes its Liberty list from the slice's ORFS configuration.
-flat_sessions = mkdir -p build/checks/flat; status=0; \
+# FLAT_REVISION = eco1 runs both on the OTU3e2 revision at its periods, with
+# reports in build/checks/flat_eco1/.
+FLAT_REVISION ?= base
+FLAT_OUT = build/checks/$(if $(filter eco1,$(FLAT_REVISION)),flat_eco1,flat)
+FLAT_PERIODS = $(if $(filter eco1,$(FLAT_REVISION)),FEC_LINE_PERIOD=$(ECO1_LINE_PERIOD) FEC_AXI_PERIOD=$(ECO1_AXI_PERIOD))
+flat_sessions = mkdir -p $(FLAT_OUT); status=0; \
 	for corner in slow fast; do \
 	upper=$$(echo $$corner | tr a-z A-Z); \
 	libs=$$($(call orfs,fec_slice) print-$${upper}_LIB_FILES | sed -n "s/^$${upper}_LIB_FILES: //p"); \
 	if [ -z "$$libs" ]; then echo "$(2): no Liberty list for the $$corner corner"; exit 1; fi; \
 	for mode in $(1); do \
-	log=build/checks/flat/$(2).$$mode.$$corner.log; \
+	log=$(FLAT_OUT)/$(2).$$mode.$$corner.log; \
 	FLAT_LIBS="$$libs" FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_STAGE=$(CHECK_STAGE) \
+	FLAT_REVISION=$(FLAT_REVISION) $(FLAT_PERIODS) \
 	FLAT_SPEF=$(FLAT_SPEF) FLAT_CHECKS=$(2) \
 	timeout $(FLAT_TIMEOUT) sta -no_splash -threads 4 -exit flow/flat_timing.tcl > $$log 2>&1; \
 	code=$$?; \
@@ -288,36 +306,67 @@ cell-count:
 # the final report and the GDS. Its 6_final files then replace the level's,
 # so that sign-off and the own checks read the ECO's result. A final database
 # newer than eco.done comes from a new routing run and is kept as pre_eco/.
+# The merged GDS goes with them: left older than the copied DEF, ORFS would
+# merge the GDS again on the next make and change its checksum, which the
+# top's sign-off holds each partition's report to.
 ECO_HOME ?= $(CURDIR)/build/flow
 # The stage's incremental global route did not end on run T9 of the top, so
 # the stage is stopped, and fails, after two hours.
 ECO_TIMEOUT ?= 7200
-ECO_FILES = 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc 6_final.def
+ECO_FILES = 6_final.odb 6_final.gds 6_1_merged.gds 6_final.v 6_final.spef 6_final.sdc 6_final.def
 
+# A level with ECO_POST_ settings in eco/settings.mk gets a second pass,
+# eco/post_route.tcl, on the first pass's extraction. The stage, and either
+# pass, is skipped when its inputs (scripts, settings and the database it
+# starts from) hash as at its last finished run.
 eco = base=$(ECO_HOME)/$(1)/results/asap7/$(1)/base; \
 	eco=$(ECO_HOME)/$(1)/results/asap7/$(1)/eco; \
 	saved=$$base/pre_eco; \
 	if [ ! -f $$saved/6_final.odb ] || [ $$base/6_final.odb -nt $$base/eco.done ]; then \
 	mkdir -p $$saved && for file in $(ECO_FILES); do cp -p $$base/$$file $$saved/ || exit 1; done; fi && \
-	mkdir -p $$eco && cp $$saved/6_final.sdc $$eco/5_route.sdc && \
+	stamp=$$( { cat $(ECO_FIRST_$(1)) $$saved/6_final.odb; echo '$(ECO_SETTINGS_$(1))'; } | sha256sum | cut -d' ' -f1) && \
+	post=$$( { echo $$stamp; cat eco/post_route.tcl; echo '$(ECO_POST_$(1))'; } | sha256sum | cut -d' ' -f1) && \
+	if [ -z '$(ECO_POST_$(1))' ]; then post=none; fi && \
+	if [ -f $$base/eco.done ] && [ "$$(cat $$base/eco.stamp 2>/dev/null)" = "$$stamp $$post" ]; then \
+	echo "$(1): the ECO's inputs are unchanged, its result is kept"; exit 0; fi && \
+	rm -f $$base/eco.stamp && mkdir -p $$eco && cp $$saved/6_final.sdc $$eco/5_route.sdc && \
+	if [ -f $$eco/5_4_eco.odb ] && [ -f $(ECO_HOME)/$(1)/objects/asap7/$(1)/eco/eco_after.spef ] && \
+	[ "$$(cat $$eco/5_4_eco.stamp 2>/dev/null)" = "$$stamp" ]; then \
+	echo "$(1): the ECO's first pass is unchanged, kept"; \
+	else rm -f $$eco/5_4_eco.stamp && \
 	timeout $(ECO_TIMEOUT) $(call orfs,$(1)) WORK_HOME=$(ECO_HOME)/$(1) FLOW_VARIANT=eco \
 	run RUN_SCRIPT=$(CURDIR)/eco/base_fix.tcl ECO_SOURCE=$$saved RUN_LOG_NAME_STEM=5_4_eco \
 	ECO_ROUTE_DRC=$(ECO_HOME)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt $(ECO_SETTINGS_$(1)) && \
+	echo $$stamp > $$eco/5_4_eco.stamp; fi && \
+	if [ $$post = none ]; then :; \
+	elif [ -f $$eco/5_5_eco_post.odb ] && [ "$$(cat $$eco/5_5_eco_post.stamp 2>/dev/null)" = "$$post" ]; then \
+	echo "$(1): the ECO's post-route pass is unchanged, kept" && cp $$eco/5_5_eco_post.odb $$eco/5_route.odb; \
+	else rm -f $$eco/5_5_eco_post.stamp && \
+	timeout $(ECO_TIMEOUT) $(call orfs,$(1)) WORK_HOME=$(ECO_HOME)/$(1) FLOW_VARIANT=eco \
+	run RUN_SCRIPT=$(CURDIR)/eco/post_route.tcl RUN_LOG_NAME_STEM=5_5_eco_post $(ECO_POST_$(1)) && \
+	echo $$post > $$eco/5_5_eco_post.stamp; fi && \
 	$(call orfs,$(1)) WORK_HOME=$(ECO_HOME)/$(1) FLOW_VARIANT=eco do-finish do-gds && \
 	for file in $(ECO_FILES); do cp -p $$eco/$$file $$base/$$file || exit 1; done && \
-	touch $$base/eco.done
+	touch $$base/eco.done && echo "$$stamp $$post" > $$base/eco.stamp
 
-# The clock balance, the clock wire repeaters and the ECO settings serve the
-# top alone (eco/settings.mk sets none for the partitions), so only the top's
-# stage depends on them.
+# The clock balance, the clock wire repeaters, the post-route pass and the
+# ECO settings serve the top alone (eco/settings.mk sets none for the
+# partitions), so only the top's stage depends on them.
 include eco/settings.mk
 ECO_INPUTS = eco/base_fix.tcl
-TOP_ECO_INPUTS = $(ECO_INPUTS) eco/clock_balance.tcl eco/clock_wires.tcl eco/settings.mk flow/fec_top/clock_procs.tcl
-$(call results,fec_slice)/eco.done: $(call results,fec_slice)/6_final.odb $(ECO_INPUTS)
+ECO_FIRST_fec_slice = $(ECO_INPUTS)
+ECO_FIRST_fec_outer = $(ECO_INPUTS)
+ECO_FIRST_fec_top = $(ECO_INPUTS) eco/clock_balance.tcl eco/clock_wires.tcl flow/fec_top/clock_procs.tcl
+TOP_ECO_INPUTS = $(ECO_FIRST_fec_top) eco/post_route.tcl eco/settings.mk
+# The stage always runs its recipe, which keeps the result when the hashes
+# in eco.stamp match: the level's results are touched by flow/restamp.py, so
+# dates can't tell whether the ECO's own inputs changed.
+.PHONY: eco-force
+$(call results,fec_slice)/eco.done: $(call results,fec_slice)/6_final.odb $(ECO_INPUTS) eco-force
 	$(call eco,fec_slice)
-$(call results,fec_outer)/eco.done: $(call results,fec_outer)/6_final.odb $(ECO_INPUTS)
+$(call results,fec_outer)/eco.done: $(call results,fec_outer)/6_final.odb $(ECO_INPUTS) eco-force
 	$(call eco,fec_outer)
-$(call results,fec_top)/eco.done: $(call results,fec_top)/6_final.odb $(TOP_ECO_INPUTS)
+$(call results,fec_top)/eco.done: $(call results,fec_top)/6_final.odb $(TOP_ECO_INPUTS) eco-force
 	$(call eco,fec_top)
 
 .PHONY: eco-slice eco-outer eco-top
@@ -363,29 +412,51 @@ ECO1_LINE_PERIOD ?= 897.1
 ECO1_AXI_PERIOD ?= 1794.2
 ECO1_THREADS ?= 4
 
+# The top's round reads the partitions' OTU3e2 views, which are written from
+# their rounds' databases first.
+ECO1_VIEWS_fec_top = SLICE_VIEWS=$(CURDIR)/build/eco1/fec_slice/results/asap7/fec_slice/eco1 \
+	OUTER_VIEWS=$(CURDIR)/build/eco1/fec_outer/results/asap7/fec_outer/eco1
+
+# A round is kept when its script, its start database, its periods and the
+# views that it reads hash as at its last finished run.
+ECO1_VIEW_FILES = $(foreach level,fec_slice fec_outer,$(foreach name,$(level).lef $(level)_slow.lib $(level)_typical.lib $(level)_fast.lib,\
+	$(CURDIR)/build/eco1/$(level)/results/asap7/$(level)/eco1/$(name)))
+ECO1_INPUTS_fec_top = $(ECO1_VIEW_FILES)
+
 eco1 = home=$(CURDIR)/build/eco1/$(1); base=$(CURDIR)/$(call results,$(1)); \
-	mkdir -p $$home/start $$home/results/asap7/$(1)/eco1 && \
+	stamp=$$( { cat eco/round1.tcl $$base/6_final.odb $$base/6_final.spef $(ECO1_INPUTS_$(1)); \
+	echo '$(ECO1_LINE_PERIOD) $(ECO1_AXI_PERIOD)'; } | sha256sum | cut -d' ' -f1) && \
+	if [ -f $$home/results/asap7/$(1)/eco1/6_final.gds ] && [ "$$(cat $$home/eco1.stamp 2>/dev/null)" = "$$stamp" ]; then \
+	echo "$(1): the round's inputs are unchanged, its result is kept"; exit 0; fi && \
+	rm -f $$home/eco1.stamp && mkdir -p $$home/start $$home/results/asap7/$(1)/eco1 && \
 	for file in 6_final.odb 6_final.spef; do cp -p $$base/$$file $$home/start/ || exit 1; done && \
 	$(call orfs,$(1)) WORK_HOME=$$home FLOW_VARIANT=eco1 NUM_CORES=$(ECO1_THREADS) \
-	FEC_LINE_PERIOD=$(ECO1_LINE_PERIOD) FEC_AXI_PERIOD=$(ECO1_AXI_PERIOD) \
+	FEC_LINE_PERIOD=$(ECO1_LINE_PERIOD) FEC_AXI_PERIOD=$(ECO1_AXI_PERIOD) $(ECO1_VIEWS_$(1)) \
 	run RUN_SCRIPT=$(CURDIR)/eco/round1.tcl ECO_SOURCE=$$home/start RUN_LOG_NAME_STEM=5_4_round1 && \
 	$(call orfs,$(1)) WORK_HOME=$$home FLOW_VARIANT=eco1 NUM_CORES=$(ECO1_THREADS) \
-	FEC_LINE_PERIOD=$(ECO1_LINE_PERIOD) FEC_AXI_PERIOD=$(ECO1_AXI_PERIOD) do-finish do-gds
+	FEC_LINE_PERIOD=$(ECO1_LINE_PERIOD) FEC_AXI_PERIOD=$(ECO1_AXI_PERIOD) $(ECO1_VIEWS_$(1)) do-finish do-gds && \
+	echo $$stamp > $$home/eco1.stamp
 
-.PHONY: eco1-slice eco1-outer
+.PHONY: eco1-slice eco1-outer eco1-top
 eco1-slice: eco-slice
 	$(call eco1,fec_slice)
 eco1-outer: eco-outer
 	$(call eco1,fec_outer)
+eco1-top: eco-top eco1-slice eco1-outer
+	$(MAKE) --no-print-directory ECO1_LEVEL=fec_slice eco1-level-views
+	$(MAKE) --no-print-directory ECO1_LEVEL=fec_outer eco1-level-views
+	$(call eco1,fec_top)
 
-# Sign-off of the OTU3e2 revision of each partition, by its own
-# configuration (signoff/LEVEL_eco.toml). The top has no round yet.
-.PHONY: signoff-eco1 signoff-eco1-slice signoff-eco1-outer
-signoff-eco1: signoff-eco1-slice signoff-eco1-outer
+# Sign-off of the OTU3e2 revision of each level, by its own configuration
+# (signoff/LEVEL_eco.toml). The top's reads the partitions' OTU3e2 reports.
+.PHONY: signoff-eco1 signoff-eco1-slice signoff-eco1-outer signoff-eco1-top
+signoff-eco1: signoff-eco1-top
 signoff-eco1-slice: eco1-slice
 	signoff run signoff/fec_slice_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/fec_slice_eco
 signoff-eco1-outer: eco1-outer
 	signoff run signoff/fec_outer_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/fec_outer_eco
+signoff-eco1-top: eco1-top signoff-eco1-slice signoff-eco1-outer
+	signoff run signoff/fec_top_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/fec_top_eco
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, netlist, SPEF for each corner and SDC
@@ -398,7 +469,7 @@ top-views: eco-top
 
 eco1_views = for corner in slow typical fast; do \
 	$(call orfs,$(1)) WORK_HOME=$(CURDIR)/build/eco1/$(1) FLOW_VARIANT=eco1 \
-	FEC_LINE_PERIOD=$(ECO1_LINE_PERIOD) FEC_AXI_PERIOD=$(ECO1_AXI_PERIOD) \
+	FEC_LINE_PERIOD=$(ECO1_LINE_PERIOD) FEC_AXI_PERIOD=$(ECO1_AXI_PERIOD) $(ECO1_VIEWS_$(1)) \
 	run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
 	VIEW_CORNER=$$corner VIEW_STAGE=6_final FEC_VIEW=1 RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
@@ -409,9 +480,13 @@ eco1-views:
 	$(MAKE) --no-print-directory ECO1_LEVEL=$$level eco1-level-views || exit 1; \
 	done
 
+# Views newer than the round's database and than the view script are kept.
 .PHONY: eco1-level-views
 eco1-level-views:
-	$(call eco1_views,$(ECO1_LEVEL))
+	results=build/eco1/$(ECO1_LEVEL)/results/asap7/$(ECO1_LEVEL)/eco1; \
+	if [ -f $$results/$(ECO1_LEVEL).lef ] && [ -z "$$(find $$results/6_final.odb flow/write_views.tcl -newer $$results/$(ECO1_LEVEL).lef)" ]; then \
+	echo "$(ECO1_LEVEL): OTU3e2 views are newer than their database, kept"; \
+	else $(call eco1_views,$(ECO1_LEVEL)); fi
 
 handoff:
 	python3 tools/handoff.py --build build --out build/handoff

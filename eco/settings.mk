@@ -20,3 +20,20 @@
 #   in against 668, and its detailed route still stood at 11,342 violations
 #   after four passes, when it was stopped.
 ECO_SETTINGS_fec_top = ECO_CLOCK_SLEW=60 ECO_SETUP_MARGIN=30
+
+# fec_top, post-route pass (eco/post_route.tcl)
+# - ECO_POST_CLOCK_SLEW: register clock pins over 55 ps at any corner get
+#   repeaters. Sign-off judges clock slew at TT, against 60 ps, where run
+#   T16e3 read 62.2 ps at registers that the first pass had read under 60 ps
+#   at slow.
+# - ECO_POST_SLEW_MARGIN: pins over 85% of the slew limit get repeaters.
+# - ECO_POST_SETUP_MARGIN: sizing aims 15 ps over zero on the extracted
+#   wires. Rerouting around the pass's new cells took 13.7 ps from the mask
+#   path into u_slice0 on a first try, which had 0.5 ps before.
+# - ECO_POST_PARTITION_HOLD_MARGIN_FAST and _SLOW: flat timing reads hold on
+#   paths from the slices' output registers up to 12.7 ps (FF, T16e3) and
+#   23.3 ps (SS, T16e4a) worse than sign-off through the slice's view, so
+#   those endpoints aim 15 ps over zero at FF and 26 ps at SS.
+# - ECO_POST_HOLD_MARGIN: the top's own paths aim 3 ps over zero.
+ECO_POST_fec_top = ECO_POST_CLOCK_SLEW=55 ECO_POST_SLEW_MARGIN=15 ECO_POST_SETUP_MARGIN=15 \
+	ECO_POST_HOLD_MARGIN=3 ECO_POST_PARTITION_HOLD_MARGIN_FAST=15 ECO_POST_PARTITION_HOLD_MARGIN_SLOW=26

@@ -13,9 +13,33 @@ if {$corner ni {slow fast} || [llength $checks] == 0 ||
     [llength [lsearch -all -not -regexp $checks {^(timing|skew)$}]] > 0} {
     error "flat timing: FLAT_CORNER must be slow or fast and FLAT_CHECKS hold timing, skew or both"
 }
-set out $root/build/checks/flat
+# FLAT_REVISION = eco1 times the OTU3e2 revision, from each level's round 1
+# results, with the SDC's periods taken from FEC_LINE_PERIOD and
+# FEC_AXI_PERIOD.
+set revision base
+if {[info exists ::env(FLAT_REVISION)] && $::env(FLAT_REVISION) ne ""} {
+    set revision $::env(FLAT_REVISION)
+}
+if {$revision ni {base eco1}} {
+    error "flat timing: FLAT_REVISION must be base or eco1, not $revision"
+}
+if {$revision eq "eco1" && $stage ne "6_final"} {
+    error "flat timing: the eco1 revision has only its final stage"
+}
+proc level_results {root level revision} {
+    if {$revision eq "base"} {
+        return $root/build/flow/$level/results/asap7/$level/base
+    }
+    return $root/build/eco1/$level/results/asap7/$level/eco1
+}
+set out $root/build/checks/[expr {$revision eq "base" ? "flat" : "flat_eco1"}]
 file mkdir $out
-file delete $out/$mode.$corner.txt $out/$mode.$corner.paths $out/$mode.$corner.unannotated
+# Each check keeps its own files, so that a skew run leaves the timing run's
+# path reports of the same mode and corner in place.
+if {"timing" in $checks} {
+    file delete $out/$mode.$corner.txt $out/$mode.$corner.paths $out/$mode.$corner.violators
+}
+file delete $out/$mode.$corner.unannotated
 set failures {}
 
 # LIBRARIES
@@ -32,7 +56,7 @@ if {abs([sta::unit_scale time] / 1e-12 - 1.0) > 1e-6} {
 set levels {fec_slice fec_outer fec_top}
 foreach level $levels {
     if {$stage eq "6_final"} {
-        set netlist $root/build/flow/$level/results/asap7/$level/base/6_final.v
+        set netlist [level_results $root $level $revision]/6_final.v
     } else {
         set netlist $root/build/checks/netlists/$level.$stage.v
     }
@@ -85,9 +109,9 @@ set parasitics "SPEF of every level"
 if {[info exists ::env(FLAT_SPEF)] && $::env(FLAT_SPEF) eq "none"} {
     set parasitics "none (development run, wires not timed)"
 } else {
-    lappend spef_files "" $root/build/flow/fec_top/results/asap7/fec_top/base/6_final.spef
+    lappend spef_files "" [level_results $root fec_top $revision]/6_final.spef
     dict for {instance level} $partitions {
-        lappend spef_files $instance $root/build/flow/$level/results/asap7/$level/base/6_final.spef
+        lappend spef_files $instance [level_results $root $level $revision]/6_final.spef
     }
 }
 proc read_parasitics {spef_files} {
@@ -198,7 +222,7 @@ proc worst {side} {
 }
 
 if {"timing" in $checks} {
-    set summary [list "flat timing of fec_top, mode $mode, corner $corner" \
+    set summary [list "flat timing of fec_top, revision $revision, mode $mode, corner $corner" \
         "netlists $stage, parasitics: $parasitics, clocks [expr {$tree ? "propagated" : "ideal"}]"]
     if {[info exists annotation_note]} {
         lappend summary $annotation_note
@@ -233,6 +257,17 @@ if {"timing" in $checks} {
     report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
     report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1
     sta::redirect_file_end
+
+    # Every violating endpoint, with its worst path's slack and startpoint.
+    set handle [open $out/$mode.$corner.violators w]
+    puts $handle "# check slack_ps startpoint endpoint"
+    foreach side {max min} check {setup hold} {
+        foreach path_end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+            puts $handle [format "%s %.1f %s %s" $check [get_property $path_end slack] \
+                [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+        }
+    }
+    close $handle
 }
 
 # SKEW ACROSS LEVELS

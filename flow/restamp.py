@@ -43,6 +43,24 @@ def inputs(level):
     return paths
 
 
+def content(path):
+    with open(path, "rb") as handle:
+        data = handle.read()
+    # Only the Makefile's head, which sets how ORFS is called (the cells it
+    # may not use, its thread count), shapes a level's results. The rest
+    # orders the stages, the ECO and the checks.
+    if os.path.basename(path) == "Makefile":
+        head = []
+        for line in data.splitlines(keepends=True):
+            head.append(line)
+            if line.startswith(b"FLOW_INPUTS"):
+                break
+        else:
+            sys.exit("restamp: no FLOW_INPUTS line in the Makefile")
+        data = b"".join(head)
+    return data
+
+
 def digest(level):
     hasher = hashlib.sha1()
     for path in inputs(level):
@@ -50,8 +68,7 @@ def digest(level):
             hasher.update(f"missing {path}\n".encode())
             continue
         hasher.update(path.encode())
-        with open(path, "rb") as handle:
-            hasher.update(handle.read())
+        hasher.update(content(path))
     return hasher.hexdigest()
 
 
