@@ -342,8 +342,10 @@ eco = base=$(ECO_HOME)/$(1)/results/asap7/$(1)/base; \
 	elif [ -f $$eco/5_5_eco_post.odb ] && [ "$$(cat $$eco/5_5_eco_post.stamp 2>/dev/null)" = "$$post" ]; then \
 	echo "$(1): the ECO's post-route pass is unchanged, kept" && cp $$eco/5_5_eco_post.odb $$eco/5_route.odb; \
 	else rm -f $$eco/5_5_eco_post.stamp && \
+	for round in a b; do \
 	timeout $(ECO_TIMEOUT) $(call orfs,$(1)) WORK_HOME=$(ECO_HOME)/$(1) FLOW_VARIANT=eco \
-	run RUN_SCRIPT=$(CURDIR)/eco/post_route.tcl RUN_LOG_NAME_STEM=5_5_eco_post $(ECO_POST_$(1)) && \
+	run RUN_SCRIPT=$(CURDIR)/eco/post_route.tcl RUN_LOG_NAME_STEM=5_5_eco_post_$$round \
+	ECO_POST_ROUND=$$round $(ECO_POST_$(1)) || exit 1; done && \
 	echo $$post > $$eco/5_5_eco_post.stamp; fi && \
 	$(call orfs,$(1)) WORK_HOME=$(ECO_HOME)/$(1) FLOW_VARIANT=eco do-finish do-gds && \
 	for file in $(ECO_FILES); do cp -p $$eco/$$file $$base/$$file || exit 1; done && \

@@ -3,9 +3,23 @@ source $::env(SCRIPTS_DIR)/util.tcl
 # INPUTS
 # The ECO stage's first pass (eco/base_fix.tcl) leaves 5_4_eco.odb and its
 # extraction. This pass repairs what that extraction still shows, since the
-# first pass judged the nets that it changed on global-route estimates.
-set database $::env(RESULTS_DIR)/5_4_eco.odb
-set spef $::env(OBJECTS_DIR)/eco_after.spef
+# first pass judged the nets that it changed on global-route estimates. It
+# runs as two sessions, ECO_POST_ROUND a (repeaters) and b (setup and hold),
+# and each times the other's routed wires. Each session writes its database
+# before it extracts, because extract_parasitics drops the router's wire
+# patches: run T16e4b, extracted in one session between its rounds and
+# written after, failed sign-off's routing check on 20,000 minimum-area and
+# corner-spacing markers.
+set post_round $::env(ECO_POST_ROUND)
+if {$post_round eq "a"} {
+    set database $::env(RESULTS_DIR)/5_4_eco.odb
+    set spef $::env(OBJECTS_DIR)/eco_after.spef
+} elseif {$post_round eq "b"} {
+    set database $::env(RESULTS_DIR)/5_5_eco_post_a.odb
+    set spef $::env(OBJECTS_DIR)/eco_post_a.spef
+} else {
+    utl::error FLW 1078 "ECO_POST_ROUND must be a or b, not $post_round."
+}
 foreach path [list $database $spef $::env(RESULTS_DIR)/5_route.sdc] {
     if {![file exists $path]} {
         utl::error FLW 1060 "Post-route ECO input $path is missing."
@@ -18,7 +32,9 @@ foreach name {RCX_RULES FILL_CELLS DONT_USE_CELLS CELL_PAD_IN_SITES_DETAIL_PLACE
         utl::error FLW 1061 "Post-route ECO needs $name."
     }
 }
-file delete $::env(RESULTS_DIR)/5_route.odb
+if {$post_round eq "a"} {
+    file delete $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_5_eco_post_a.odb $::env(RESULTS_DIR)/5_5_eco_post.odb
+}
 
 # DATABASE AND CORNERS
 # The typical corner joins the flow's two, since sign-off judges clock slew
@@ -75,7 +91,20 @@ proc post_figures {label} {
         [dict get $figures hold_slow_ps] [dict get $figures setup_slow_ps]]
     return $figures
 }
-set before [post_figures "Before the post-route pass"]
+
+# The pass is judged against the figures before round a.
+set before_file $::env(RESULTS_DIR)/eco_post_before.txt
+if {$post_round eq "a"} {
+    set before [post_figures "Before the post-route pass"]
+    set out [open $before_file w]
+    puts $out $before
+    close $out
+} else {
+    post_figures "Before round b"
+    set in [open $before_file]
+    set before [string trim [read $in]]
+    close $in
+}
 
 # CELLS AND CONNECTIONS BEFORE
 remove_fillers
@@ -217,271 +246,274 @@ proc post_end_round {label} {
     if {![design_is_routed]} {
         utl::error FLW 1075 "Nets are left unrouted after round $label of the post-route pass."
     }
-
-    # The next round and the checks time the routed wires.
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(OBJECTS_DIR)/eco_post_$label.spef
-    post_parasitics $::env(OBJECTS_DIR)/eco_post_$label.spef
     return $violations
 }
 
-# ROUND A: REPEATERS
-post_begin_round
+if {$post_round eq "a"} {
+    # ROUND A: REPEATERS
+    post_begin_round
 
-# REPEATER PLACES
-# A repeater that falls on a partition is moved just outside it, since the
-# legalizer searches only a few microns around the point that it is given.
-set ::post_blocks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend ::post_blocks [$inst getBBox]
-    }
-}
-proc post_free_point {x y} {
-    set step [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-    foreach box $::post_blocks {
-        set x0 [$box xMin]
-        set y0 [$box yMin]
-        set x1 [$box xMax]
-        set y1 [$box yMax]
-        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-        set moves [list [list [expr {$x - $x0}] [expr {$x0 - $step}] $y] \
-                       [list [expr {$x1 - $x}] [expr {$x1 + $step}] $y] \
-                       [list [expr {$y - $y0}] $x [expr {$y0 - $step}]] \
-                       [list [expr {$y1 - $y}] $x [expr {$y1 + $step}]]]
-        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
-    }
-    return [list $x $y]
-}
-
-# Chains of repeaters from a driver towards a group of its load pins, one
-# every spacing_um along the straight line to their centre, at least one.
-# The repeater nearest the pins goes in first and takes them. Each one
-# before it then takes the input of the one after it. With at_centre, the
-# last repeater stands at the pins' centre rather than a step short of it.
-proc post_repeat {driver_x driver_y loads spacing_um master prefix {at_centre 0}} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach load $loads {
-        lassign $load pin x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set centre_x [expr {$sum_x / [llength $loads]}]
-    set centre_y [expr {$sum_y / [llength $loads]}]
-    set distance_um [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu)}]
-    set count [expr {max(1, int(ceil($distance_um / $spacing_um)) - 1)}]
-    set pins [lmap load $loads {lindex $load 0}]
-    for {set index $count} {$index >= 1} {incr index -1} {
-        set fraction [expr {double($index) / ($at_centre ? $count : $count + 1)}]
-        lassign [post_free_point [expr {round($driver_x + $fraction * ($centre_x - $driver_x))}] \
-                     [expr {round($driver_y + $fraction * ($centre_y - $driver_y))}]] x y
-        set repeater [insert_buffer -buffer_cell $master -load_pins $pins \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name ${prefix}_ -net_name ${prefix}_net_]
-        if {![string match ${prefix}_* [get_full_name $repeater]]} {
-            utl::error FLW 1064 "Repeater towards [get_full_name [lindex $pins 0]] not inserted."
-        }
-        set pins [list [get_pins [get_full_name $repeater]/A]]
-    }
-    return [list $count $distance_um]
-}
-
-proc post_location {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
-    }
-    return [list $x $y]
-}
-
-# CLOCK WIRES
-# The specification's clock slew limit is judged at TT, where clock slew
-# reads higher than at slow (run T16e3: 62.2 ps at TT at registers that the
-# first pass read at about 57 ps at slow). Register clock pins over
-# ECO_POST_CLOCK_SLEW at any corner on a buffer's net go behind repeaters,
-# the farther half of them, as in eco/clock_wires.tcl. The last repeater
-# stands at their centre and is a BUFx12f: one halfway there with the leaf's
-# own cell (T16e4a) drove seven registers at 67 ps.
-set clock_repeaters 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
+    # REPEATER PLACES
+    # A repeater that falls on a partition is moved just outside it, since the
+    # legalizer searches only a few microns around the point that it is given.
+    set ::post_blocks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend ::post_blocks [$inst getBBox]
         }
     }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    lassign [post_location $driver] driver_x driver_y
-    set over {}
-    set farthest 0
-    foreach iterm [$net getITerms] {
-        if {$iterm eq $driver || [[$iterm getMTerm] getName] ne "CLK"} continue
-        set master [[[$iterm getInst] getMaster] getName]
-        if {!([string match SDF* $master] || [string match DFF* $master])} continue
-        set pin [get_pins "[[$iterm getInst] getName]/CLK"]
-        if {[get_property $pin slew_max] <= $::env(ECO_POST_CLOCK_SLEW)} continue
-        lassign [post_location $iterm] x y
-        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-        set farthest [expr {max($farthest, $distance)}]
-        lappend over [list $pin $x $y $distance]
-    }
-    if {![llength $over]} continue
-    set far [lmap item $over {
-        if {[lindex $item 3] < $farthest / 2.0} continue
-        lrange $item 0 2
-    }]
-    lassign [post_repeat $driver_x $driver_y $far 50.0 BUFx12f_ASAP7_75t_L eco_postclk 1] count distance
-    foreach member [$block getNets] {
-        if {[string match eco_postclk_net_* [$member getName]]} {
-            $member setSigType CLOCK
+    proc post_free_point {x y} {
+        set step [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+        foreach box $::post_blocks {
+            set x0 [$box xMin]
+            set y0 [$box yMin]
+            set x1 [$box xMax]
+            set y1 [$box yMax]
+            if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+            set moves [list [list [expr {$x - $x0}] [expr {$x0 - $step}] $y] \
+                           [list [expr {$x1 - $x}] [expr {$x1 + $step}] $y] \
+                           [list [expr {$y - $y0}] $x [expr {$y0 - $step}]] \
+                           [list [expr {$y1 - $y}] $x [expr {$y1 + $step}]]]
+            lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
         }
+        return [list $x $y]
     }
-    incr clock_repeaters $count
-    utl::info FLW 1065 [format "Clock net %s: %d register pins over %s ps; the %d farthest, %.1f um out, behind %d repeaters." \
-        [$net getName] [llength $over] $::env(ECO_POST_CLOCK_SLEW) [llength $far] $distance $count]
-}
 
-# DATA WIRE REPEATERS
-# Pins over the slew limit less ECO_POST_SLEW_MARGIN percent, on nets of
-# the top's own drivers. On run T16e3 they were long two-pin nets that no
-# repair had split (the scan chain tails to their ports on the west edge,
-# 357 um) and BUFx2 repeaters of the first pass that drive a mask bit to two
-# slices 168 um apart. The far half of a net's pins over the limit go behind
-# BUFx4f repeaters, one every 100 um.
-set data_repeaters 0
-set plans [dict create]
-foreach item [post_slew_violators] {
-    lassign $item name limit slew
-    if {$slew <= $limit * (1.0 - $::env(ECO_POST_SLEW_MARGIN) / 100.0)} continue
-    set port [$block findBTerm $name]
-    if {$port ne "NULL"} {
-        set net [$port getNet]
-        set box [$port getBBox]
-        set location [list [$box xCenter] [$box yCenter]]
-        set pin [get_ports $name]
-    } else {
-        set iterm [$block findITerm $name]
-        if {$iterm eq "NULL" || [$iterm isOutputSignal]} continue
-        set net [$iterm getNet]
-        set location [post_location $iterm]
-        set pin [get_pins $name]
-    }
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-    dict lappend plans [$net getName] [list $pin {*}$location]
-}
-dict for {name loads} $plans {
-    set net [$block findNet $name]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
+    # Chains of repeaters from a driver towards a group of its load pins, one
+    # every spacing_um along the straight line to their centre, at least one.
+    # The repeater nearest the pins goes in first and takes them. Each one
+    # before it then takes the input of the one after it. With at_centre, the
+    # last repeater stands at the pins' centre rather than a step short of it.
+    proc post_repeat {driver_x driver_y loads spacing_um master prefix {at_centre 0}} {
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $loads {
+            lassign $load pin x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
         }
-    }
-    if {$driver eq ""} {
-        utl::warn FLW 1066 "Net $name has no cell driver; its slew is left."
-        continue
-    }
-    lassign [post_location $driver] driver_x driver_y
-    set farthest 0
-    foreach load $loads {
-        set farthest [expr {max($farthest, abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y))}]
-    }
-    set far [lmap load $loads {
-        if {abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y) < $farthest / 2.0} continue
-        set load
-    }]
-    lassign [post_repeat $driver_x $driver_y $far 100.0 BUFx4f_ASAP7_75t_L eco_postrep] count distance
-    incr data_repeaters $count
-    utl::info FLW 1067 [format "Net %s: %d pins over the slew limit less %s%%; the %d farthest, %.1f um from %s, behind %d repeaters." \
-        $name [llength $loads] $::env(ECO_POST_SLEW_MARGIN) [llength $far] [expr {$distance}] \
-        [[$driver getInst] getName] $count]
-}
-utl::info FLW 1068 "$clock_repeaters clock and $data_repeaters data repeaters added."
-
-set route_violations [post_end_round a]
-post_figures "After round a (repeaters)"
-
-# ROUND B: SETUP AND HOLD
-# The repeaters of round A change the clock arrival of the registers behind
-# them, and their nets' delays, so setup and hold are mended on round A's
-# extraction. New nets carry no parasitics until they are routed: on a first
-# try with both rounds in one, the registers behind two clock repeaters were
-# timed 20 ps early and ended 11.3 ps short of hold.
-post_begin_round
-
-# Setup repair sizes and swaps Vt only, aiming ECO_POST_SETUP_MARGIN ps over
-# zero. A BUFx2 repeater of the first pass, timed there without its wire,
-# drives a 26 fF mask net to u_slice0 and left that path 13.7 ps short once
-# its neighbours were rerouted.
-log_cmd repair_timing -setup -setup_margin $::env(ECO_POST_SETUP_MARGIN) -sequence "sizeup,vt_swap" \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-
-# Hold with margin
-# Flat timing reads hold on paths launched inside a partition worse than
-# sign-off through the partition's timing view: by 10.0 to 12.7 ps at FF
-# on run T16e3 (30 endpoints under zero, all from slice output registers)
-# and by 23.1 to 23.3 ps at SS on T16e4a. Endpoints of such paths aim
-# ECO_POST_PARTITION_HOLD_MARGIN_FAST and _SLOW ps over zero, the rest
-# ECO_POST_HOLD_MARGIN. A delay cell goes in front of each endpoint under its
-# margin while setup at slow keeps 100 ps, in up to four rounds. The
-# endpoints' names are read before any cell goes in, since a path end read
-# after an insertion stopped OpenSTA on an assertion (run T14).
-set delay_cell HB1xp67_ASAP7_75t_R
-set setup_room 100.0
-set hold_cells 0
-set passed_over {}
-set partition_margins [dict create fast $::env(ECO_POST_PARTITION_HOLD_MARGIN_FAST) slow $::env(ECO_POST_PARTITION_HOLD_MARGIN_SLOW)]
-set margin $::env(ECO_POST_HOLD_MARGIN)
-for {set round 0} {$round < 4} {incr round} {
-    set short [dict create]
-    foreach scene {fast slow} {
-        set partition_margin [dict get $partition_margins $scene]
-        foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
-                         -endpoint_path_count 1 -slack_max $partition_margin] {
-            set start [get_full_name [get_property $end startpoint]]
-            set aim [expr {[regexp {^u_(slice[0-3]|outer)/} $start] ? $partition_margin : $margin}]
-            if {[$end slack] * 1e12 >= $aim} continue
-            dict set short [get_full_name [$end pin]] 1
+        set centre_x [expr {$sum_x / [llength $loads]}]
+        set centre_y [expr {$sum_y / [llength $loads]}]
+        set distance_um [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu)}]
+        set count [expr {max(1, int(ceil($distance_um / $spacing_um)) - 1)}]
+        set pins [lmap load $loads {lindex $load 0}]
+        for {set index $count} {$index >= 1} {incr index -1} {
+            set fraction [expr {double($index) / ($at_centre ? $count : $count + 1)}]
+            lassign [post_free_point [expr {round($driver_x + $fraction * ($centre_x - $driver_x))}] \
+                         [expr {round($driver_y + $fraction * ($centre_y - $driver_y))}]] x y
+            set repeater [insert_buffer -buffer_cell $master -load_pins $pins \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name ${prefix}_ -net_name ${prefix}_net_]
+            if {![string match ${prefix}_* [get_full_name $repeater]]} {
+                utl::error FLW 1064 "Repeater towards [get_full_name [lindex $pins 0]] not inserted."
+            }
+            set pins [list [get_pins [get_full_name $repeater]/A]]
         }
+        return [list $count $distance_um]
     }
-    set inserted 0
-    foreach name [lsort [dict keys $short]] {
-        if {$name in $passed_over} continue
-        set pin [get_pins $name]
-        set setup [get_property $pin slack_max]
-        if {$setup < $setup_room} {
-            utl::warn FLW 1069 [format "Hold at %s left: %.1f ps of setup slack is too little for a delay cell." $name $setup]
-            lappend passed_over $name
+
+    proc post_location {iterm} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        return [list $x $y]
+    }
+
+    # CLOCK WIRES
+    # The specification's clock slew limit is judged at TT, where clock slew
+    # reads higher than at slow (run T16e3: 62.2 ps at TT at registers that the
+    # first pass read at about 57 ps at slow). Register clock pins over
+    # ECO_POST_CLOCK_SLEW at any corner on a buffer's net go behind repeaters,
+    # the farther half of them, as in eco/clock_wires.tcl. The last repeater
+    # stands at their centre and is a BUFx12f: one halfway there with the leaf's
+    # own cell (T16e4a) drove seven registers at 67 ps.
+    set clock_repeaters 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [post_location $driver] driver_x driver_y
+        set over {}
+        set farthest 0
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver || [[$iterm getMTerm] getName] ne "CLK"} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {!([string match SDF* $master] || [string match DFF* $master])} continue
+            set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+            if {[get_property $pin slew_max] <= $::env(ECO_POST_CLOCK_SLEW)} continue
+            lassign [post_location $iterm] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            set farthest [expr {max($farthest, $distance)}]
+            lappend over [list $pin $x $y $distance]
+        }
+        if {![llength $over]} continue
+        set far [lmap item $over {
+            if {[lindex $item 3] < $farthest / 2.0} continue
+            lrange $item 0 2
+        }]
+        lassign [post_repeat $driver_x $driver_y $far 50.0 BUFx12f_ASAP7_75t_L eco_postclk 1] count distance
+        foreach member [$block getNets] {
+            if {[string match eco_postclk_net_* [$member getName]]} {
+                $member setSigType CLOCK
+            }
+        }
+        incr clock_repeaters $count
+        utl::info FLW 1065 [format "Clock net %s: %d register pins over %s ps; the %d farthest, %.1f um out, behind %d repeaters." \
+            [$net getName] [llength $over] $::env(ECO_POST_CLOCK_SLEW) [llength $far] $distance $count]
+    }
+
+    # DATA WIRE REPEATERS
+    # Pins over the slew limit less ECO_POST_SLEW_MARGIN percent, on nets of
+    # the top's own drivers. On run T16e3 they were long two-pin nets that no
+    # repair had split (the scan chain tails to their ports on the west edge,
+    # 357 um) and BUFx2 repeaters of the first pass that drive a mask bit to two
+    # slices 168 um apart. The far half of a net's pins over the limit go behind
+    # BUFx4f repeaters, one every 100 um.
+    set data_repeaters 0
+    set plans [dict create]
+    foreach item [post_slew_violators] {
+        lassign $item name limit slew
+        if {$slew <= $limit * (1.0 - $::env(ECO_POST_SLEW_MARGIN) / 100.0)} continue
+        set port [$block findBTerm $name]
+        if {$port ne "NULL"} {
+            set net [$port getNet]
+            set box [$port getBBox]
+            set location [list [$box xCenter] [$box yCenter]]
+            set pin [get_ports $name]
+        } else {
+            set iterm [$block findITerm $name]
+            if {$iterm eq "NULL" || [$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            set location [post_location $iterm]
+            set pin [get_pins $name]
+        }
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        dict lappend plans [$net getName] [list $pin {*}$location]
+    }
+    dict for {name loads} $plans {
+        set net [$block findNet $name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            utl::warn FLW 1066 "Net $name has no cell driver; its slew is left."
             continue
         }
-        insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
-            -buffer_name eco_posthold_ -net_name eco_posthold_net_
-        incr hold_cells
-        incr inserted
+        lassign [post_location $driver] driver_x driver_y
+        set farthest 0
+        foreach load $loads {
+            set farthest [expr {max($farthest, abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y))}]
+        }
+        set far [lmap load $loads {
+            if {abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y) < $farthest / 2.0} continue
+            set load
+        }]
+        lassign [post_repeat $driver_x $driver_y $far 100.0 BUFx4f_ASAP7_75t_L eco_postrep] count distance
+        incr data_repeaters $count
+        utl::info FLW 1067 [format "Net %s: %d pins over the slew limit less %s%%; the %d farthest, %.1f um from %s, behind %d repeaters." \
+            $name [llength $loads] $::env(ECO_POST_SLEW_MARGIN) [llength $far] [expr {$distance}] \
+            [[$driver getInst] getName] $count]
     }
-    utl::info FLW 1070 "Hold round [expr {$round + 1}]: $inserted delay cells."
-    if {!$inserted} break
-}
-utl::info FLW 1071 "$hold_cells $delay_cell cells put in front of hold endpoints."
+    utl::info FLW 1068 "$clock_repeaters clock and $data_repeaters data repeaters added."
 
-set route_violations [expr {$route_violations + [post_end_round b]}]
+    set route_violations [post_end_round a]
+} else {
+    # ROUND B: SETUP AND HOLD
+    # The repeaters of round A change the clock arrival of the registers behind
+    # them, and their nets' delays, so setup and hold are mended on round A's
+    # extraction. New nets carry no parasitics until they are routed: on a first
+    # try with both rounds in one, the registers behind two clock repeaters were
+    # timed 20 ps early and ended 11.3 ps short of hold.
+    post_begin_round
+
+    # Setup repair sizes and swaps Vt only, aiming ECO_POST_SETUP_MARGIN ps over
+    # zero. A BUFx2 repeater of the first pass, timed there without its wire,
+    # drives a 26 fF mask net to u_slice0 and left that path 13.7 ps short once
+    # its neighbours were rerouted.
+    log_cmd repair_timing -setup -setup_margin $::env(ECO_POST_SETUP_MARGIN) -sequence "sizeup,vt_swap" \
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+
+    # Hold with margin
+    # Flat timing reads hold on paths launched inside a partition worse than
+    # sign-off through the partition's timing view: by 10.0 to 12.7 ps at FF
+    # on run T16e3 (30 endpoints under zero, all from slice output registers)
+    # and by 23.1 to 23.3 ps at SS on T16e4a. Endpoints of such paths aim
+    # ECO_POST_PARTITION_HOLD_MARGIN_FAST and _SLOW ps over zero, the rest
+    # ECO_POST_HOLD_MARGIN. A delay cell goes in front of each endpoint under its
+    # margin while setup at slow keeps 100 ps, in up to four rounds. The
+    # endpoints' names are read before any cell goes in, since a path end read
+    # after an insertion stopped OpenSTA on an assertion (run T14).
+    set delay_cell HB1xp67_ASAP7_75t_R
+    set setup_room 100.0
+    set hold_cells 0
+    set passed_over {}
+    set partition_margins [dict create fast $::env(ECO_POST_PARTITION_HOLD_MARGIN_FAST) slow $::env(ECO_POST_PARTITION_HOLD_MARGIN_SLOW)]
+    set margin $::env(ECO_POST_HOLD_MARGIN)
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+        set short [dict create]
+        foreach scene {fast slow} {
+            set partition_margin [dict get $partition_margins $scene]
+            foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
+                             -endpoint_path_count 1 -slack_max $partition_margin] {
+                set start [get_full_name [get_property $end startpoint]]
+                set aim [expr {[regexp {^u_(slice[0-3]|outer)/} $start] ? $partition_margin : $margin}]
+                if {[$end slack] * 1e12 >= $aim} continue
+                dict set short [get_full_name [$end pin]] 1
+            }
+        }
+        set inserted 0
+        foreach name [lsort [dict keys $short]] {
+            if {$name in $passed_over} continue
+            set pin [get_pins $name]
+            set setup [get_property $pin slack_max]
+            if {$setup < $setup_room} {
+                utl::warn FLW 1069 [format "Hold at %s left: %.1f ps of setup slack is too little for a delay cell." $name $setup]
+                lappend passed_over $name
+                continue
+            }
+            insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+                -buffer_name eco_posthold_ -net_name eco_posthold_net_
+            incr hold_cells
+            incr inserted
+        }
+        utl::info FLW 1070 "Hold attempt [expr {$attempt + 1}]: $inserted delay cells."
+        if {!$inserted} break
+    }
+    utl::info FLW 1071 "$hold_cells $delay_cell cells put in front of hold endpoints."
+
+    set route_violations [post_end_round b]
+}
 
 # Cells before fill, for the change list.
 set end_cells [post_cells]
 
 # FILL AND SUPPLIES
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
+if {$post_round eq "b"} {
+    log_cmd filler_placement $::env(FILL_CELLS)
+    check_placement
+    set written $::env(RESULTS_DIR)/5_5_eco_post.odb
+} else {
+    set written $::env(RESULTS_DIR)/5_5_eco_post_a.odb
+}
 global_connect
-log_cmd write_db $::env(RESULTS_DIR)/5_5_eco_post.odb
+log_cmd write_db $written
 
 # AFTER
-# Fill adds no wire, so round b's extraction holds.
-set after [post_figures "After the post-route pass"]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/eco_post_$post_round.spef
+post_parasitics $::env(OBJECTS_DIR)/eco_post_$post_round.spef
+set after [post_figures "After round $post_round"]
 
 # CHANGE LIST
 set added {}
@@ -503,8 +535,8 @@ set removed [lmap name [dict keys $start_cells] {
     if {[dict exists $end_cells $name]} continue
     set name
 }]
-set out [open $::env(RESULTS_DIR)/eco_post_changes.toml w]
-puts $out "# Written by eco/post_route.tcl from $database"
+set out [open $::env(RESULTS_DIR)/eco_post_${post_round}_changes.toml w]
+puts $out "# Written by eco/post_route.tcl, round $post_round, from $database"
 puts $out "design = \"$::env(DESIGN_NAME)\""
 puts $out "added = \["
 foreach item $added {
@@ -541,6 +573,7 @@ puts [format "%-28s %12d" "route violations" $route_violations]
 # CHECKS
 # As in the first pass, a pass that routed badly or made a figure worse is
 # refused, and one that leaves a miss is taken further for sign-off to list.
+# Round a is held to its routing only, since round b mends its timing.
 set worse {}
 set left {}
 if {$route_violations > 0} {
@@ -549,28 +582,33 @@ if {$route_violations > 0} {
 if {[llength $removed]} {
     lappend worse "[llength $removed] cells removed"
 }
-if {[dict get $after slew_violations] > [dict get $before slew_violations]} {
-    lappend worse [format "slew violations at slow up from %d to %d" [dict get $before slew_violations] [dict get $after slew_violations]]
-} elseif {[dict get $after slew_violations] > 0} {
-    lappend left "[dict get $after slew_violations] slew violations at slow"
+if {$post_round eq "a" && [llength $worse]} {
+    utl::error FLW 1079 "Round a left [join $worse {, }]; it is not taken further."
 }
-foreach {key label} {hold_fast_ps "hold at fast" hold_slow_ps "hold at slow"} {
-    set was [expr {min(0.0, [dict get $before $key])}]
-    set now [dict get $after $key]
-    if {$now < $was - 1.0} {
-        lappend worse [format "%s %.2f ps against %.2f ps before" $label $now [dict get $before $key]]
-    } elseif {$now < 0} {
-        lappend left [format "%s %.2f ps" $label $now]
+if {$post_round eq "b"} {
+    if {[dict get $after slew_violations] > [dict get $before slew_violations]} {
+        lappend worse [format "slew violations at slow up from %d to %d" [dict get $before slew_violations] [dict get $after slew_violations]]
+    } elseif {[dict get $after slew_violations] > 0} {
+        lappend left "[dict get $after slew_violations] slew violations at slow"
     }
+    foreach {key label} {hold_fast_ps "hold at fast" hold_slow_ps "hold at slow"} {
+        set was [expr {min(0.0, [dict get $before $key])}]
+        set now [dict get $after $key]
+        if {$now < $was - 1.0} {
+            lappend worse [format "%s %.2f ps against %.2f ps before" $label $now [dict get $before $key]]
+        } elseif {$now < 0} {
+            lappend left [format "%s %.2f ps" $label $now]
+        }
+    }
+    set setup_loss [expr {[dict get $before setup_slow_ps] - [dict get $after setup_slow_ps]}]
+    if {$setup_loss > 5.0 && [dict get $after setup_slow_ps] < 0} {
+        lappend worse [format "setup at slow %.2f ps worse" $setup_loss]
+    }
+    if {[llength $worse]} {
+        utl::error FLW 1076 "Post-route pass left [join [concat $worse $left] {, }]; 5_5_eco_post.odb is not taken further."
+    }
+    if {[llength $left]} {
+        utl::warn FLW 1077 "Post-route pass left [join $left {, }], no figure worse than before; 5_5_eco_post.odb is taken further."
+    }
+    file copy -force $::env(RESULTS_DIR)/5_5_eco_post.odb $::env(RESULTS_DIR)/5_route.odb
 }
-set setup_loss [expr {[dict get $before setup_slow_ps] - [dict get $after setup_slow_ps]}]
-if {$setup_loss > 5.0 && [dict get $after setup_slow_ps] < 0} {
-    lappend worse [format "setup at slow %.2f ps worse" $setup_loss]
-}
-if {[llength $worse]} {
-    utl::error FLW 1076 "Post-route pass left [join [concat $worse $left] {, }]; 5_5_eco_post.odb is not taken further."
-}
-if {[llength $left]} {
-    utl::warn FLW 1077 "Post-route pass left [join $left {, }], no figure worse than before; 5_5_eco_post.odb is taken further."
-}
-file copy -force $::env(RESULTS_DIR)/5_5_eco_post.odb $::env(RESULTS_DIR)/5_route.odb

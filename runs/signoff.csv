@@ -59,16 +59,16 @@ fec_slice_eco,timed_endpoints,29880
 fec_slice_eco,wire_length_um,349758
 fec_top,bench_frame_cycles,3264
 fec_top,bench_latency_cycles,15211
-fec_top,cell_area_um2,2828.52
+fec_top,cell_area_um2,2834.42
 fec_top,core_area_um2,140536
 fec_top,die_area_um2,142296
 fec_top,excepted_endpoints,0
 fec_top,exceptions,1
-fec_top,hold_slack_ns,-0.003371
+fec_top,hold_slack_ns,0.00347
 fec_top,period_ns,0.9298
-fec_top,power_mw,149.374
-fec_top,setup_slack_ns,0.000513
+fec_top,power_mw,149.385
+fec_top,setup_slack_ns,0.01718
 fec_top,synth_cells,13988
 fec_top,throughput_gbps,43.02
 fec_top,timed_endpoints,19215
-fec_top,wire_length_um,367900
+fec_top,wire_length_um,368199
