@@ -6,7 +6,7 @@ The framer device instantiates eight ``fec_top`` blocks, one per line. Each
 partition, which are hardened separately and placed as macros. The base
 revision of the design runs the line clock at 929.8 ps for OTU3. The OTU3e2
 revision runs it at 897.1 ps and is made by timing ECO rounds on the routed
-base databases, so far for the two partitions only.
+base databases of all three levels.
 
 Clocks
 ------
@@ -280,11 +280,11 @@ its partition run. The drops are given as shares of the 0.70 V supply.
      - 0.26% (1.82 mV)
      - 1%
    * - ``fec_top``
-     - T8
+     - T16e4
      - 929.8 ps
-     - 149.1 mW over all levels, with R8's slices
-     - 1.64% (11.5 mV)
-     - 2.20% (15.4 mV), fails
+     - 149.39 mW over all levels
+     - 1.13% (7.91 mV)
+     - 1.31% (9.19 mV)
      - 2%
    * - ``fec_slice``
      - E2
@@ -302,14 +302,11 @@ its partition run. The drops are given as shares of the 0.70 V supply.
      - 0.27%
      - 1%
 
-Of the 149.1 mW of the top in T8, the four slices and ``fec_outer`` take
-136.8 mW and the cells of the top itself 12.4 mW. The worst VDD point lies
-inside ``u_slice0`` and the worst VSS point inside ``u_slice3``, where
-sign-off feeds each partition's power in at its centre. With an M8 strap of
-each rail every 10 um instead of 20 um, the same check on run T9 read VDD
-1.17% and VSS 1.31%, but no top with that grid has been signed off. The top
-has not been run at 897.1 ps and has no power figure for the OTU3e2
-revision. The E2 rows give the worse rail only.
+Of the 149.39 mW of the top in T16e4, the four slices and ``fec_outer``
+take 137.06 mW and the cells of the top itself 12.33 mW. The worst VDD
+point lies inside ``u_slice0`` and the worst VSS point inside ``u_slice3``,
+where sign-off feeds each partition's power in at its centre. At 897.1 ps (E4, with the partitions of E3) the top draws 153.54 mW over all levels, with drops of 1.16% (VDD) and 1.35% (VSS).
+The E2 rows give the worse rail only.
 
 Hand-off views
 --------------
@@ -330,24 +327,21 @@ revisions.
      - base revision
      - OTU3e2 revision
    * - ``fec_slice``
-     - R9, sign-off PASS
-     - E2, seven Vt swaps on R9, sign-off PASS
+     - R9 (rebuilt as C2 and C3), sign-off PASS
+     - E3, seven Vt swaps on C2, sign-off PASS
    * - ``fec_outer``
-     - R7, sign-off PASS
-     - E2, no change to R7, sign-off PASS
+     - C1 (rebuilt as C2 and C3), sign-off PASS
+     - E3, no change, sign-off PASS
    * - ``fec_top``
-     - T12b (``make handoff`` not yet run on it; the gathered folder holds
-       T8)
-     - no ECO round yet
+     - T16e4, sign-off PASS
+     - E4, seven buffers and nine Vt swaps on T16e4, sign-off PASS
 
 ``make handoff`` gathers the views of each level and revision into
 ``build/handoff/LEVEL/REVISION/``, where ``REVISION`` is ``base`` or ``eco``.
-An ``eco`` folder exists only for a level whose ECO round has run. After
-round E2 these are ``fec_slice`` and ``fec_outer``. The top's folder holds
-T8, whose GDS contains R8's slice layout, not R9's. SPEF and SDC are taken
-from sign-off, so each level and revision must have been through sign-off
-first. The target gathers nothing while any view of an existing revision is
-missing.
+SPEF and SDC are taken from sign-off, so each level and revision must have
+been through sign-off first. The target gathers nothing while any view of a
+revision is missing. Run on the signed-off databases of this table, it gathered
+eleven views in each of the six folders.
 
 .. list-table::
    :header-rows: 1
@@ -393,54 +387,32 @@ estimate.
 What was not checked
 --------------------
 
-The design is not signed off. Each open item below stands in the pending
-list (``signoff/pending``) with its figure and next step, and the records
-*Third routing pass*, *Fourth routing pass*, *Fifth routing pass* and
-*Sixth routing pass* give the paths.
+The design is not signed off, because two of the project's own checks
+fail on both revisions while sign-off passes. Each stands in
+``signoff/pending`` with its figure, cause and the attempts made, and the
+record *Eighth routing pass* gives the paths.
 
-- A clean build of ``0246615`` (C2, record *Sixth routing pass*) rebuilt
-  both partitions as signed off: ``fec_slice`` equals R9 figure for figure
-  and ``fec_outer`` equals C1, so the hand-off views of the partitions
-  follow from main. Their OTU3e2 round on C2 (E3) passed sign-off. The
-  gathered hand-off folder was not rebuilt from C2.
-- C2's top (T14) routed with six M6 shorts at the middle channel's mouth,
-  and only sign-off's timing groups were run on it: hold -355.6 ps at FF,
-  setup -19.5 ps, 151 slew misses, all behind one clock net into the middle
-  channel between the slices, which detoured; the register file's port
-  skew and the scan output's setup met, and ``axi_clk`` met hold. The make
-  stopped in its ECO stage on an OpenSTA assertion, which the stage now
-  avoids; whether the stage ends on T14 is in the record.
-
-- The top's database is T12b (record *Fifth routing pass*), built on R9's
-  and R7's views, sign-off OPEN with 26 groups passing, DRC and LVS among
-  them. It meets setup between registers (+4.1 ps at
-  SS), IR drop (VDD 1.13%, VSS 1.31%), pulse width and the slice abstract.
-  Open are hold (-207 ps at SS, -118 ps at FF, 674 endpoints, ``clk`` into
-  ``axi_clk`` in the register file, from clock chains set on the first
-  global route), slew at 31 pins (the scan output ports, worst
-  ``scan_out[5]`` at 643 ps), the setup of ``scan_out[2]`` (-1.5 ps), the
-  register file's port skew (66.3 ps against 46.5 ps) and the clock slew at
-  one funnel leaf (265 ps).
-- The top's flow on main no longer sets the clock chains on global
-  routes (T14 ran it). Its ECO stage now reroutes only the nets that it
-  changed, since routing every net again moved the clock on T12b.
-- The rebuilt ``fec_outer`` of a clean build (C1, C2) differs from R7,
-  whose clock tree was built on four threads; T12b was built on R7's views,
-  T14 on C2's.
-- ``fec_top`` has no ECO round, and the trial ECO at 897.1 ps has not been
-  repeated on T8 or T12b. The top has not been timed with the E2 views.
-- The ECO stage of the top (``eco/base_fix.tcl``) was refused by its checks
-  on T8 and T12b and did not end on T9. The top's views are its database as
-  routed.
-- Flat timing of the hierarchy on T8 with R8 misses setup by 112.3 ps (SS)
-  and hold by 37.4 ps (FF) and 1.0 ps (SS) into ``u_slice1``. The clock
-  arrival check across the levels fails with +155.5 ps of skew at SS across
-  a boundary (``u_rx_framer`` into ``u_slice2``), and ``axi_clk`` reaches its
-  registers 58.8 ps ahead of ``clk``. Neither was run with R9 or on T12b.
-- The sign-off of the top times the partitions through their Liberty views,
-  so its slacks rest on an abstract and are estimates. The flat timing above
-  is the check through their netlists.
+- Flat timing of the hierarchy (the partitions through their netlists and
+  SPEF) misses setup at SS on the crossbar mask paths into ``u_slice0``:
+  -39.5 ps at 929.8 ps (4 endpoints) and -52.3 ps at 897.1 ps (9
+  endpoints), where sign-off through the slice's Liberty view meets them.
+  The launching registers sit late on the top's tree and the capturing
+  registers early in the slice's, and the view reads these paths better
+  than flat timing. Hold is met flat at SS and FF in both revisions.
+- The skew across a partition boundary reaches -64.5 ps at SS against
+  46.5 ps (44.9 ps at 897.1 ps), while the mean arrival of each partition
+  lies within 22.5 ps of the top's. The port registers inside each level's
+  tree are not balanced against each other.
+- Sign-off times the partitions through their Liberty views, so the top's
+  slacks rest on an abstract. Flat timing reads hold on paths from the
+  slices' output registers 12.7 ps (FF) and 23.3 ps (SS) worse than the
+  views; the top's ECO stage keeps that margin on those paths.
 - SRAM timing rests on the typical-only model of the kit and SRAM power on
   the 1.5 mW figure. SRAM slacks, the power of ``fec_slice`` and ``fec_top``
   and their IR drops are therefore estimates.
 - The four-state simulation ran on the RTL only.
+- The post-route pass of T16e4 was completed by hand after its second
+  session, whose fault the committed script no longer has (record *Eighth
+  routing pass*). A run of the corrected script gave the same layout (DEF byte for byte).
+- No clean build has been run from the commit that these figures come
+  from, and release 1.0 is not declared.

@@ -496,6 +496,50 @@ at FF.
      - as C2
      - as C2
      - as C2
+   * - T16e4a
+     - ``fec_top``
+     - post-route pass, first version (one session, hold cells before the repeaters were routed), on T16e3's first pass
+     - refused (FLW-1076): hold -11.3 ps at FF behind two clock repeaters, setup -13.7 ps; slew met; detailed route to no violation
+     - -13.7 (ECO's extraction)
+     - not counted
+     - -11.3 (FF)
+     - incremental route ended
+     - 0 (router)
+     - +68
+     - not counted
+   * - T16e4b
+     - ``fec_top``
+     - post-route pass with two rounds in one session
+     - routed, GDS; sign-off's slack and electrical met; clock slew 67.0 ps at TT behind a new repeater; routing check failed (20,000 minimum-area and corner-spacing markers: patches dropped by an extraction before the database was written); not taken
+     - +20.6 (ECO's extraction)
+     - 0
+     - +2.9 (FF)
+     - incremental route ended
+     - 0 (router), 20,000 sign-off markers
+     - +75
+     - not counted
+   * - T16e4
+     - ``fec_top``
+     - post-route pass in two sessions (this pass's ``eco/post_route.tcl``) on T16e3's first pass
+     - routed, GDS; sign-off PASS (29 groups, with ``--record``); IR 1.13% and 1.31%; DRC, LVS pass; 149.39 mW
+     - +17.2 (func, SS)
+     - 0
+     - +3.5 (FF); +26.5 (SS)
+     - incremental route ended
+     - 0 (router)
+     - +81, 2 resized (19,302 in all)
+     - not counted
+   * - E4
+     - ``fec_top``
+     - ``eco/round1.tcl`` at 897.1 ps on T16e4, views of E3 (``make eco1-top``)
+     - routed, GDS; sign-off of ``signoff/fec_top_eco.toml`` PASS (30 groups, with ``--record``): +11.0 setup at SS, +1.1 hold at FF, 44.59 Gbit/s, 153.54 mW, IR 1.16% and 1.35%
+     - -15.5 before, +11.0 after
+     - 10 before, 0 after
+     - -3.7 before, +0.4 after (FF)
+     - incremental route of 14 nets
+     - 0 (router)
+     - 7 added, 9 Vt swaps, 0 moved (0.036%)
+     - SLVT 0.55%
 
 Records
 -------
@@ -533,3 +577,6 @@ Records
 - ``seventh_routing.rst``: the top's ECO stage on T16 (T16e1 to T16e3),
   clock wire repeaters, the sign-off of T16e3, the trial ECO at 897.1 ps on
   the top (X2), the own checks on T16e3, and the clean build C3.
+- ``eighth_routing.rst``: the post-route pass of the top's ECO stage
+  (T16e4a, T16e4b, T16e4), the sign-off of T16e4, and the top's OTU3e2
+  round (E4) with its sign-off.

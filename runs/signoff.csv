@@ -72,3 +72,20 @@ fec_top,synth_cells,13988
 fec_top,throughput_gbps,43.02
 fec_top,timed_endpoints,19215
 fec_top,wire_length_um,368199
+fec_top_eco,added_or_moved_pct,0.0362657
+fec_top_eco,bench_frame_cycles,3264
+fec_top_eco,bench_latency_cycles,15211
+fec_top_eco,cell_area_um2,2834.94
+fec_top_eco,core_area_um2,140536
+fec_top_eco,die_area_um2,142296
+fec_top_eco,excepted_endpoints,0
+fec_top_eco,exceptions,1
+fec_top_eco,hold_slack_ns,0.001121
+fec_top_eco,period_ns,0.8971
+fec_top_eco,power_mw,153.545
+fec_top_eco,setup_slack_ns,0.011001
+fec_top_eco,synth_cells,13988
+fec_top_eco,throughput_eco_gbps,44.5881
+fec_top_eco,throughput_gbps,44.5881
+fec_top_eco,timed_endpoints,19215
+fec_top_eco,wire_length_um,368203
