@@ -154,6 +154,9 @@ check-floorplan:
 # check, and the early sign-off of every level. The three chains run side by
 # side, so each ORFS run gets four threads.
 SIGNOFF_JOBS ?= 6
+# SIGNOFF_ARGS = --record writes the verdicts' figures into runs/signoff.csv
+# (the clean run of a release).
+SIGNOFF_ARGS ?=
 
 .PHONY: model-test cases bench early-slice early-outer early-top check-placed ci ci-parts
 model-test:
@@ -194,11 +197,11 @@ ci: model-test
 # verdicts. The bump feed points are written from the routed top.
 .PHONY: signoff signoff-slice signoff-outer signoff-top bumps
 signoff-slice: eco-slice
-	signoff run signoff/fec_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/fec_slice
+	signoff run signoff/fec_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/fec_slice
 signoff-outer: eco-outer
-	signoff run signoff/fec_outer.toml -j $(SIGNOFF_JOBS) --out build/signoff/fec_outer
+	signoff run signoff/fec_outer.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/fec_outer
 signoff-top: eco-top bumps signoff-slice signoff-outer
-	signoff run signoff/fec_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/fec_top
+	signoff run signoff/fec_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/fec_top
 
 bumps: eco-top
 	BUMP_ODB=$(call results,fec_top)/6_final.odb BUMP_TOML=signoff/fec_top.bumps.toml \
@@ -207,7 +210,7 @@ bumps: eco-top
 # The own checks read every level's final files, so they start once the
 # top is signed off, also under make -j; -k runs all of them when one fails.
 signoff: signoff-top signoff-eco1
-	$(MAKE) --no-print-directory -k own-checks own-checks-eco1 xcheck scan-sim
+	$(MAKE) --no-print-directory -k own-checks own-checks-eco1 xcheck scan-sim scan-sim-eco1
 
 # OWN SIGN-OFF CHECKS
 # Flat timing of the whole hierarchy in sta, clock arrival across the levels
@@ -281,9 +284,15 @@ check-targets:
 # partitions' own netlists, so its chains are checked through them.
 SCAN_STAGE ?= 6_final
 
-.PHONY: scan-sim
+.PHONY: scan-sim scan-sim-eco1
 scan-sim:
 	python3 tests/scan/scan_sim.py --stage $(SCAN_STAGE) --threads 4
+
+# The OTU3e2 revision's final netlists, which its rounds wrote.
+eco1_netlist = $(1)=build/eco1/$(1)/results/asap7/$(1)/eco1/6_final.v
+scan-sim-eco1:
+	python3 tests/scan/scan_sim.py --threads 4 --work build/scan_eco1 \
+	$(foreach level,fec_slice fec_outer fec_top,--netlist $(call eco1_netlist,$(level)))
 
 # CELL COUNT
 # Cells, flops and area of each unit of a level's netlist, with areas from the
@@ -325,7 +334,7 @@ eco = base=$(ECO_HOME)/$(1)/results/asap7/$(1)/base; \
 	if [ ! -f $$saved/6_final.odb ] || [ $$base/6_final.odb -nt $$base/eco.done ]; then \
 	mkdir -p $$saved && for file in $(ECO_FILES); do cp -p $$base/$$file $$saved/ || exit 1; done; fi && \
 	stamp=$$( { cat $(ECO_FIRST_$(1)) $$saved/6_final.odb; echo '$(ECO_SETTINGS_$(1))'; } | sha256sum | cut -d' ' -f1) && \
-	post=$$( { echo $$stamp; cat eco/post_route.tcl; echo '$(ECO_POST_$(1))'; } | sha256sum | cut -d' ' -f1) && \
+	post=$$( { echo $$stamp; cat eco/post_route.tcl $(ECO_POST_INPUTS_$(1)); echo '$(ECO_POST_$(1))'; } | sha256sum | cut -d' ' -f1) && \
 	if [ -z '$(ECO_POST_$(1))' ]; then post=none; fi && \
 	if [ -f $$base/eco.done ] && [ "$$(cat $$base/eco.stamp 2>/dev/null)" = "$$stamp $$post" ]; then \
 	echo "$(1): the ECO's inputs are unchanged, its result is kept"; exit 0; fi && \
@@ -360,6 +369,10 @@ ECO_FIRST_fec_slice = $(ECO_INPUTS)
 ECO_FIRST_fec_outer = $(ECO_INPUTS)
 ECO_FIRST_fec_top = $(ECO_INPUTS) eco/clock_balance.tcl eco/clock_wires.tcl flow/fec_top/clock_procs.tcl
 TOP_ECO_INPUTS = $(ECO_FIRST_fec_top) eco/post_route.tcl eco/settings.mk
+# The mean clock arrival of the registers behind each partition port, at the
+# slow corner with an ideal edge at clk. The top's post-route pass lines its
+# own boundary registers up with them.
+ECO_POST_INPUTS_fec_top = $(call results,fec_slice)/fec_slice_slow.ports $(call results,fec_outer)/fec_outer_slow.ports
 # The stage always runs its recipe, which keeps the result when the hashes
 # in eco.stamp match: the level's results are touched by flow/restamp.py, so
 # dates can't tell whether the ECO's own inputs changed.
@@ -368,8 +381,14 @@ $(call results,fec_slice)/eco.done: $(call results,fec_slice)/6_final.odb $(ECO_
 	$(call eco,fec_slice)
 $(call results,fec_outer)/eco.done: $(call results,fec_outer)/6_final.odb $(ECO_INPUTS) eco-force
 	$(call eco,fec_outer)
-$(call results,fec_top)/eco.done: $(call results,fec_top)/6_final.odb $(TOP_ECO_INPUTS) eco-force
+$(call results,fec_top)/eco.done: $(call results,fec_top)/6_final.odb $(TOP_ECO_INPUTS) $(ECO_POST_INPUTS_fec_top) eco-force
 	$(call eco,fec_top)
+
+# PORT LATENCY
+$(call results,fec_slice)/fec_slice_slow.ports: $(call results,fec_slice)/eco.done flow/port_latency.tcl
+	$(call orfs,fec_slice) run RUN_SCRIPT=$(CURDIR)/flow/port_latency.tcl RUN_LOG_NAME_STEM=port_latency
+$(call results,fec_outer)/fec_outer_slow.ports: $(call results,fec_outer)/eco.done flow/port_latency.tcl
+	$(call orfs,fec_outer) run RUN_SCRIPT=$(CURDIR)/flow/port_latency.tcl RUN_LOG_NAME_STEM=port_latency
 
 .PHONY: eco-slice eco-outer eco-top
 eco-slice: slice-final
@@ -454,11 +473,11 @@ eco1-top: eco-top eco1-slice eco1-outer
 .PHONY: signoff-eco1 signoff-eco1-slice signoff-eco1-outer signoff-eco1-top
 signoff-eco1: signoff-eco1-top
 signoff-eco1-slice: eco1-slice
-	signoff run signoff/fec_slice_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/fec_slice_eco
+	signoff run signoff/fec_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/fec_slice_eco
 signoff-eco1-outer: eco1-outer
-	signoff run signoff/fec_outer_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/fec_outer_eco
+	signoff run signoff/fec_outer_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/fec_outer_eco
 signoff-eco1-top: eco1-top signoff-eco1-slice signoff-eco1-outer
-	signoff run signoff/fec_top_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/fec_top_eco
+	signoff run signoff/fec_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/fec_top_eco
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, netlist, SPEF for each corner and SDC

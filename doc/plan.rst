@@ -722,6 +722,17 @@ them. Setup uncertainty is 3% of the period (27.9 ps and 55.8 ps, kept after
 the ECO), hold uncertainty 8 ps, and derates 5% on cells and nets and 10% on
 the SRAMs, whose Liberty view is typical only.
 
+The partitions' timing views are written without a driving cell, because
+``write_timing_model`` would count it into every arc, so they read each input
+with an ideal edge. A slow edge at a partition pin therefore costs time inside
+the partition that sign-off through the views does not see (run T16e4: 38 ps
+behind a 190 ps edge at ``u_slice0/xb_mask[52]``), and flat timing reads
+these paths 40 to 63 ps worse than the views. A BUFx12f halfway to each of
+the 18 partition input pins with an edge over 100 ps and under 120 ps of
+slack through the views left the router at 171 violations in the crowded band
+above the slices (run T16e5a), so the ECO stage does not place them and
+these paths stay open in flat timing.
+
 Both resets are active low and synchronous to their own clock, since ASAP7's
 scan flip-flops have no asynchronous reset. ``fec_top`` stretches ``rst_n``
 over the partition edge registers and the ``stat_`` pipeline, so the line reset
@@ -832,6 +843,18 @@ setup of M4, M5 and M6 on T12's tree, and the procedure of
 routed database (``flow/fec_top/grt_repair.tcl``). It also lines up
 ``fec_outer``, whose registers (pin arrival plus the view's mean latency) are
 given BUFx4 stages at its pin when they are early.
+
+Lined up by their means, single register pairs across a boundary can still
+stand far apart, because each level's port registers sit anywhere in its own
+spread (run T16e4: the tx framer's row registers 64.5 ps after the slices'
+row registers at the slow corner). Each partition therefore writes, beside
+its views, the mean latency of the registers behind each of its ports
+(``flow/port_latency.tcl``), and the post-route pass of the ECO stage holds
+every register of the top that talks to a partition pin within 30 ps of the
+registers behind that pin. A late register's slowest clock buffer with an
+edge over 40 ps goes up one size, and the clock buffer ahead of the most late
+registers then takes its input from the net ahead of its driver, where no
+boundary register behind it ends up more than 30 ps early.
 
 Power grid
 ----------

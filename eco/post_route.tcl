@@ -27,7 +27,8 @@ foreach path [list $database $spef $::env(RESULTS_DIR)/5_route.sdc] {
 }
 foreach name {RCX_RULES FILL_CELLS DONT_USE_CELLS CELL_PAD_IN_SITES_DETAIL_PLACEMENT MAX_REPAIR_ANTENNAS_ITER_DRT
               ECO_POST_CLOCK_SLEW ECO_POST_SLEW_MARGIN ECO_POST_SETUP_MARGIN ECO_POST_HOLD_MARGIN
-              ECO_POST_PARTITION_HOLD_MARGIN_FAST ECO_POST_PARTITION_HOLD_MARGIN_SLOW TYPICAL_LIB_FILES} {
+              ECO_POST_PARTITION_HOLD_MARGIN_FAST ECO_POST_PARTITION_HOLD_MARGIN_SLOW TYPICAL_LIB_FILES
+              ECO_POST_BOUNDARY_SKEW ECO_POST_CLOCK_EDGE FEC_SLICE_VIEWS FEC_OUTER_VIEWS} {
     if {![env_var_exists_and_non_empty $name]} {
         utl::error FLW 1061 "Post-route ECO needs $name."
     }
@@ -134,6 +135,7 @@ proc post_pins {} {
     return $pins
 }
 set start_cells [post_cells]
+set reconnected {}
 
 # ROUTING OF A ROUND
 # Every signal wire is held off its net while a round edits the netlist, as
@@ -234,7 +236,51 @@ proc post_end_round {label} {
     set violations 0
     if {[dict size $changed_nets]} {
         set arguments [concat $::route_arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_post_$label.rpt -verbose 1]]
-        log_cmd detailed_route {*}$arguments
+        # The router can stop with DRT-1231 (a pin without an access point) at
+        # a cell that the round did not touch, as in the first pass (run R8 of
+        # fec_slice) and on T16e5's round a at a mask register's SI pin. Every
+        # net of the cells that it names loses its wires and gets new guides,
+        # and routing starts again, up to three times.
+        set cleared {}
+        for {set attempt 1} {1} {incr attempt} {
+            if {![catch {detailed_route {*}$arguments} message]} {
+                break
+            }
+            set in [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+            set text [read $in]
+            close $in
+            set fresh {}
+            foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+                if {$pin ni $cleared && $pin ni $fresh} {
+                    lappend fresh $pin
+                }
+            }
+            if {$attempt > 3 || ![llength $fresh]} {
+                utl::error FLW 1115 "Detailed routing of round $label stopped ($message) after $attempt attempts; pins without access: [concat $cleared $fresh]."
+            }
+            global_route -start_incremental
+            foreach pin $fresh {
+                lappend cleared $pin
+                set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+                if {$inst eq "NULL"} {
+                    utl::error FLW 1116 "DRT-1231 names $pin, whose cell is not in the database."
+                }
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net isSpecial]} continue
+                    set wire [$net getWire]
+                    if {$wire ne "NULL"} {
+                        odb::dbWire_destroy $wire
+                    }
+                    foreach member [$net getITerms] {
+                        $member disconnect
+                        $member connect $net
+                    }
+                }
+            }
+            global_route -end_incremental
+            utl::warn FLW 1117 "Detailed routing of round $label stopped ($message); wires of the cells at [join $fresh {, }] removed, routing again."
+        }
         set antenna_rounds 0
         while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
             repair_antennas
@@ -320,6 +366,265 @@ if {$post_round eq "a"} {
         }
         return [list $x $y]
     }
+
+    # CLOCK EDGES AT THE PARTITION PORTS
+    # A register of the top on a path to or from a partition pin is held
+    # within ECO_POST_BOUNDARY_SKEW ps of the registers behind that pin, whose
+    # arrival is the pin's arrival plus their latency in the partition's own
+    # run (flow/port_latency.tcl). On run T16e4 the tx framer's row registers,
+    # the statistics counters and part of the tx framer's data registers stood
+    # 50 to 67 ps after the slices' port registers, all behind one BUFx8 that
+    # drove eight leaves over 34.5 fF with a 67 ps edge.
+    # First the clock buffer with the slowest edge over ECO_POST_CLOCK_EDGE ps
+    # ahead of each late register goes up one size, unless a boundary register
+    # behind it is early. On T16e4 that gave 16 ps, since most of the delay is
+    # the wire to the far leaves. Then the clock buffer ahead of the most late
+    # registers takes its input from the net ahead of its driver, which saves
+    # the driver's stage, where no boundary register behind it ends up more
+    # than ECO_POST_BOUNDARY_SKEW ps early.
+    source /opt/signoff/sdc.tcl
+    proc post_arrival {pin} {
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $times clk slow]} {
+            return ""
+        }
+        return [sta::time_sta_ui [dict get $times clk slow]]
+    }
+    set partition_clocks [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        set level [$master getName]
+        set views $::env([dict get {fec_slice FEC_SLICE_VIEWS fec_outer FEC_OUTER_VIEWS} $level])
+        if {![dict exists $partition_clocks $level]} {
+            set in [open $views/${level}_slow.latency]
+            set words [split [string trim [read $in]]]
+            close $in
+            if {[llength $words] != 2 || ![string is double -strict [lindex $words 1]]} {
+                utl::error FLW 1100 "Cannot read $views/${level}_slow.latency."
+            }
+            set ports [dict create]
+            set in [open $views/${level}_slow.ports]
+            foreach line [split [string trim [read $in]] \n] {
+                if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+                    utl::error FLW 1109 "Cannot read the line '$line' of $views/${level}_slow.ports."
+                }
+                dict set ports {*}$line
+            }
+            close $in
+            dict set partition_clocks $level [list [lindex $words 1] $ports]
+        }
+        set arrival [post_arrival [get_pins [$inst getName]/clk]]
+        if {$arrival eq ""} {
+            utl::error FLW 1101 "No slow arrival of clk at [$inst getName]/clk."
+        }
+        dict set partition_arrivals [$inst getName] $arrival
+    }
+
+    # Each boundary register with the mean arrivals of the partitions that it
+    # talks to. The top's paths between a partition pin and its registers are
+    # wire, repeaters and inverters, so they are traced through single-input
+    # cells.
+    proc post_register_ends {iterm forward} {
+        set found {}
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return $found
+        }
+        foreach term [$net getITerms] {
+            if {$term eq $iterm || [$term isOutputSignal] != !$forward} continue
+            set inst [$term getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            set name [$master getName]
+            if {[string match SDF* $name] || [string match DFF* $name]} {
+                lappend found [$inst getName]
+            } elseif {[regexp {^(BUF|INV|HB)} $name]} {
+                foreach next [$inst getITerms] {
+                    if {[$next isOutputSignal] == $forward && [$next getSigType] ni {POWER GROUND}} {
+                        lappend found {*}[post_register_ends $next $forward]
+                    }
+                }
+            }
+        }
+        return $found
+    }
+    set boundary [dict create]
+    dict for {instance arrival} $partition_arrivals {
+        set inst [$block findInst $instance]
+        lassign [dict get $partition_clocks [[$inst getMaster] getName]] mean ports
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set port [[$iterm getMTerm] getName]
+            if {$port in {clk scan_en} || [string match scan_* $port]} continue
+            set latency [expr {[dict exists $ports $port] ? [dict get $ports $port] : $mean}]
+            foreach reg [post_register_ends $iterm [$iterm isOutputSignal]] {
+                dict lappend boundary $reg [expr {$arrival + $latency}]
+            }
+        }
+    }
+    utl::info FLW 1108 "[dict size $boundary] registers of the top talk to partition pins."
+
+    proc post_clock_buffers {inst_name} {
+        set block [ord::get_db_block]
+        set iterm [[$block findInst $inst_name] findITerm CLK]
+        set buffers {}
+        while {[llength $buffers] < 64} {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} break
+            set driver ""
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} {
+                    set driver $term
+                }
+            }
+            if {$driver eq ""} break
+            set cell [$driver getInst]
+            set master [[$cell getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend buffers [$cell getName]
+                set iterm [$cell findITerm A]
+            } elseif {[string match ICG* $master]} {
+                set iterm [$cell findITerm CLK]
+            } else {
+                break
+            }
+        }
+        return $buffers
+    }
+    set upsizes {BUFx2 BUFx4 BUFx3 BUFx4 BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx8 BUFx6f BUFx8
+                 BUFx8 BUFx12f BUFx10 BUFx12f BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24}
+    set paths [dict create]
+    dict for {reg partners} $boundary {
+        dict set paths $reg [post_clock_buffers $reg]
+    }
+    set edge_resized 0
+    set sized [dict create]
+    for {set step 1} {$step <= 3} {incr step} {
+        sta::worst_slack_cmd max
+        set offsets [dict create]
+        set late {}
+        set early_below [dict create]
+        dict for {reg partners} $boundary {
+            set arrival [post_arrival [get_pins $reg/CLK]]
+            if {$arrival eq ""} continue
+            set latest [expr {$arrival - [tcl::mathfunc::min {*}$partners]}]
+            set earliest [expr {$arrival - [tcl::mathfunc::max {*}$partners]}]
+            dict set offsets $reg [list $earliest $latest]
+            if {$latest > $::env(ECO_POST_BOUNDARY_SKEW)} {
+                lappend late $reg
+            }
+            if {$earliest < -$::env(ECO_POST_BOUNDARY_SKEW) + 15.0} {
+                foreach buffer [dict get $paths $reg] {
+                    dict set early_below $buffer $reg
+                }
+            }
+        }
+        set chosen [dict create]
+        set worst_reg ""
+        set worst_offset -1e9
+        foreach reg $late {
+            set offset [lindex [dict get $offsets $reg] 1]
+            if {$offset > $worst_offset} {
+                set worst_reg $reg
+                set worst_offset $offset
+            }
+            set slowest ""
+            set slowest_slew $::env(ECO_POST_CLOCK_EDGE)
+            foreach buffer [dict get $paths $reg] {
+                if {[dict exists $early_below $buffer] || [dict exists $sized $buffer]} continue
+                set slew [get_property [get_pins $buffer/Y] slew_max]
+                if {$slew > $slowest_slew} {
+                    set slowest $buffer
+                    set slowest_slew $slew
+                }
+            }
+            if {$slowest eq ""} {
+                utl::warn FLW 1102 [format "Boundary register %s stands %.1f ps late with no clock edge over %s ps ahead of it but those of early registers." \
+                    $reg $offset $::env(ECO_POST_CLOCK_EDGE)]
+                continue
+            }
+            dict lappend chosen $slowest $reg
+        }
+        if {$worst_reg ne ""} {
+            utl::info FLW 1103 [format "Latest boundary register %s, %.1f ps after the partition register that it talks to." $worst_reg $worst_offset]
+        }
+        utl::info FLW 1104 [format "Clock edges, step %d: %d boundary registers over %s ps late, %d clock buffers to size." \
+            $step [llength $late] $::env(ECO_POST_BOUNDARY_SKEW) [dict size $chosen]]
+        if {![dict size $chosen]} break
+        dict for {buffer regs} $chosen {
+            set inst [$block findInst $buffer]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_.*)$} $master -> size suffix] || ![dict exists $upsizes $size]} {
+                utl::warn FLW 1105 "Clock buffer $buffer ($master) has no larger size."
+                continue
+            }
+            set new [dict get $upsizes $size]$suffix
+            utl::info FLW 1106 [format "Clock buffer %s: %s to %s, %.1f ps edge, ahead of %d late boundary registers (%s)." \
+                $buffer $master $new [get_property [get_pins $buffer/Y] slew_max] [llength $regs] [lindex $regs 0]]
+            replace_cell $buffer $new
+            dict set sized $buffer 1
+            incr edge_resized
+        }
+    }
+    utl::info FLW 1107 "$edge_resized clock buffers sized up ahead of late boundary registers."
+
+    sta::worst_slack_cmd max
+    set below [dict create]
+    set late [dict create]
+    dict for {reg partners} $boundary {
+        set arrival [post_arrival [get_pins $reg/CLK]]
+        if {$arrival eq ""} continue
+        set earliest [expr {$arrival - [tcl::mathfunc::max {*}$partners]}]
+        set latest [expr {$arrival - [tcl::mathfunc::min {*}$partners]}]
+        if {$latest > $::env(ECO_POST_BOUNDARY_SKEW)} {
+            dict set late $reg $latest
+        }
+        set buffers [dict get $paths $reg]
+        foreach buffer [lrange $buffers 0 end-2] driver [lrange $buffers 1 end-1] {
+            dict lappend below $buffer [list $earliest $latest $reg]
+            dict set drivers $buffer $driver
+        }
+    }
+    while {[dict size $late]} {
+        set best ""
+        set best_count 0
+        dict for {buffer offsets} $below {
+            set count 0
+            foreach item $offsets {
+                if {[dict exists $late [lindex $item 2]]} {
+                    incr count
+                }
+            }
+            if {$count <= $best_count} continue
+            set driver [dict get $drivers $buffer]
+            set stage [expr {[post_arrival [get_pins $buffer/A]] - [post_arrival [get_pins $driver/A]]}]
+            set earliest [tcl::mathfunc::min {*}[lmap item $offsets {lindex $item 0}]]
+            if {$earliest - $stage < -$::env(ECO_POST_BOUNDARY_SKEW)} continue
+            set best $buffer
+            set best_count $count
+            set best_stage $stage
+            set best_range [list $earliest [tcl::mathfunc::max {*}[lmap item $offsets {lindex $item 1}]]]
+        }
+        if {$best eq ""} {
+            utl::warn FLW 1110 "[dict size $late] boundary registers stay late: no clock buffer ahead of them can skip its driver's stage without making another early."
+            break
+        }
+        set driver [dict get $drivers $best]
+        set input [[$block findInst $best] findITerm A]
+        set from [[$input getNet] getName]
+        set net [[[$block findInst $driver] findITerm A] getNet]
+        $input disconnect
+        $input connect $net
+        lappend reconnected [list $best $from [$net getName]]
+        utl::info FLW 1111 [format "Clock buffer %s moved from %s to %s, ahead of %s, about %.1f ps earlier for %d boundary registers behind it, %.1f to %.1f ps late, %d of them over %s ps." \
+            $best $from [$net getName] $driver $best_stage [llength [dict get $below $best]] {*}$best_range $best_count $::env(ECO_POST_BOUNDARY_SKEW)]
+        foreach item [dict get $below $best] {
+            dict unset late [lindex $item 2]
+        }
+        dict unset below $best
+    }
+    utl::info FLW 1112 "[llength $reconnected] clock buffers moved ahead of their drivers."
 
     # CLOCK WIRES
     # The specification's clock slew limit is judged at TT, where clock slew
@@ -558,6 +863,11 @@ foreach name $removed {
     puts $out "  \"$name\","
 }
 puts $out "\]"
+puts $out "reconnected = \["
+foreach item $reconnected {
+    puts $out "  { name = \"[lindex $item 0]\", pin = \"A\", from = \"[lindex $item 1]\", to = \"[lindex $item 2]\" },"
+}
+puts $out "\]"
 close $out
 
 puts [format "%-28s %12s %12s" "" before after]
@@ -568,6 +878,7 @@ foreach {key label} {hold_fast_ps "worst hold at fast, ps" hold_slow_ps "worst h
 puts [format "%-28s %12d" "cells added" [llength $added]]
 puts [format "%-28s %12d" "cells resized" [llength $resized]]
 puts [format "%-28s %12d" "cells moved" [llength $moved]]
+puts [format "%-28s %12d" "clock buffers reconnected" [llength $reconnected]]
 puts [format "%-28s %12d" "route violations" $route_violations]
 
 # CHECKS

@@ -35,5 +35,16 @@ ECO_SETTINGS_fec_top = ECO_CLOCK_SLEW=60 ECO_SETUP_MARGIN=30
 #   23.3 ps (SS, T16e4a) worse than sign-off through the slice's view, so
 #   those endpoints aim 15 ps over zero at FF and 26 ps at SS.
 # - ECO_POST_HOLD_MARGIN: the top's own paths aim 3 ps over zero.
+# - ECO_POST_BOUNDARY_SKEW: a register of the top on a path to or from a
+#   partition pin is held within 30 ps of the registers behind that pin, at
+#   slow. Flat skew across a boundary must stay within 46.5 ps (5% of the
+#   period), and the sign-off's derates and the pins' own spread take the
+#   rest (run T16e4: the port registers' mean arrival read 2 to 7 ps apart
+#   between flat timing and the views).
+# - ECO_POST_CLOCK_EDGE: only clock buffers with an edge over 40 ps are
+#   sized up for late boundary registers. The tree's own BUFx12 stages run
+#   at 17 to 30 ps, and the BUFx8 ahead of the late registers of T16e4 at
+#   67 ps.
 ECO_POST_fec_top = ECO_POST_CLOCK_SLEW=55 ECO_POST_SLEW_MARGIN=15 ECO_POST_SETUP_MARGIN=15 \
-	ECO_POST_HOLD_MARGIN=3 ECO_POST_PARTITION_HOLD_MARGIN_FAST=15 ECO_POST_PARTITION_HOLD_MARGIN_SLOW=26
+	ECO_POST_HOLD_MARGIN=3 ECO_POST_PARTITION_HOLD_MARGIN_FAST=15 ECO_POST_PARTITION_HOLD_MARGIN_SLOW=26 \
+	ECO_POST_BOUNDARY_SKEW=30 ECO_POST_CLOCK_EDGE=40
