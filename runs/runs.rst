@@ -540,6 +540,50 @@ at FF.
      - 0 (router)
      - 7 added, 9 Vt swaps, 0 moved (0.036%)
      - SLVT 0.55%
+   * - T16e5a
+     - ``fec_top``
+     - post-route pass with pin repeaters on the slices' slow input edges and the boundary step, on T16e3's first pass
+     - refused (FLW-1079): round a's detailed route at 171 violations after 64 iterations, setup -90.4 ps on its extraction
+     - -90.4 (ECO's extraction)
+     - not counted
+     - not read
+     - incremental route ended
+     - 171 (router)
+     - 18 pin repeaters and round a's cells
+     - not counted
+   * - T16e5
+     - ``fec_top``
+     - post-route pass of ``87cec15`` (boundary step alone) on T16e3's first pass
+     - routed, GDS; sign-off ran with ``--record`` (figures below), its verdict line not read before the machine was replaced
+     - +12.8 (func, SS)
+     - not read
+     - +2.0 (FF); +26.2 (SS)
+     - incremental route ended
+     - 0 (router)
+     - 12 in round a, 36 added and 2 resized in round b
+     - not counted
+   * - E5
+     - ``fec_top``
+     - ``eco/round1.tcl`` at 897.1 ps on T16e5, views of E3
+     - sign-off of ``signoff/fec_top_eco.toml`` ran with ``--record``: +10.65 setup, +1.12 hold, 153.55 mW, 0.042% added or moved; verdict line and change list not read
+     - +10.65
+     - not read
+     - +1.12 (FF)
+     - incremental route
+     - not read
+     - not read (0.042%)
+     - not read
+   * - C4
+     - all
+     - ``make -j2 NUM_CORES=8 SIGNOFF_ARGS=--record signoff`` from an empty build at ``87cec15``
+     - started; not finished when its record was written
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
 
 Records
 -------
@@ -580,3 +624,8 @@ Records
 - ``eighth_routing.rst``: the post-route pass of the top's ECO stage
   (T16e4a, T16e4b, T16e4), the sign-off of T16e4, and the top's OTU3e2
   round (E4) with its sign-off.
+- ``ninth_routing.rst``: why flat timing and sign-off through the views
+  differ on the mask paths into ``u_slice0``, the register pairs across a
+  boundary, the port latency files and the boundary step of the post-route
+  pass (T16e5a, T16e5), the OTU3e2 round on T16e5 (E5), and the clean
+  build C4.

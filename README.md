@@ -27,6 +27,17 @@ partition boundary. Both stand in `signoff/pending` with their figures and
 causes. No clean build has been run from the commit that these figures
 come from, so the release run is still to come.
 
+The figures below are those of T16e4 and E4, built by the flow of
+`ee31be6`. Commit `87cec15` changed the top's post-route pass (the
+boundary registers lined up with the registers behind each partition
+port, [runs/ninth_routing.rst](runs/ninth_routing.rst)), so main no longer
+rebuilds T16e4 but T16e5. T16e5 routed with no violation (setup +12.8 ps at
+SS, hold +2.0 ps at FF on the pass's extraction), and its sign-off and the
+OTU3e2 round on it (E5) ran, but their verdicts, change lists and own
+checks were lost with the machine before they were read. A clean build of
+`87cec15` (C4) was started and had not finished at this commit; until it
+has, nothing in the table is from main's flow.
+
 The top's routed database T16 went through the ECO stage: the first pass
 of T16e3, unchanged, then the new post-route pass (`eco/post_route.tcl`,
 run T16e4), which repairs on the first pass's extraction what the first
@@ -52,6 +63,7 @@ The figures come from the runs named in the table; [runs/runs.rst](runs/runs.rst
 gives their commits. T16e4 and E4 were built by the flow of `ee31be6`,
 on the partitions of C2 and E3 and the RTL of `f3f1a28`; the table's other
 runs are as their records give. The records are
+[runs/ninth_routing.rst](runs/ninth_routing.rst),
 [runs/eighth_routing.rst](runs/eighth_routing.rst),
 [runs/seventh_routing.rst](runs/seventh_routing.rst),
 [runs/sixth_routing.rst](runs/sixth_routing.rst),
@@ -146,18 +158,19 @@ bench, and OpenSTA (`sta`) the flat timing of the hierarchy.
 | `make slice-place`, `outer-place`, `top-place` | ORFS through global placement, output in `build/flow/LEVEL/` |
 | `make slice-final`, `outer-final`, `top-final` | ORFS through the tree, routing, fill and GDS |
 | `make slice-views`, `outer-views` | a partition's LEF and its Liberty view for each corner, for the top |
-| `make eco-slice`, `eco-outer`, `eco-top` | the ECO stage on a level's routed database (`eco/base_fix.tcl`, with the top's clock wire repeaters and clock balance, and the level's settings from `eco/settings.mk`; for the top, then the post-route pass `eco/post_route.tcl` in two sessions on the first pass's extraction); its result replaces the level's final files unless it routed with violations or made a figure (slew misses, hold, setup) worse; a result that still misses somewhere is taken further with a warning, for sign-off to judge; each pass is kept while the hash of its inputs is unchanged |
+| `make eco-slice`, `eco-outer`, `eco-top` | the ECO stage on a level's routed database (`eco/base_fix.tcl`, with the top's clock wire repeaters and clock balance, and the level's settings from `eco/settings.mk`; for the top, then the post-route pass `eco/post_route.tcl` in two sessions on the first pass's extraction, which reads each partition's port latency file from `flow/port_latency.tcl`); its result replaces the level's final files unless it routed with violations or made a figure (slew misses, hold, setup) worse; a result that still misses somewhere is taken further with a warning, for sign-off to judge; each pass is kept while the hash of its inputs is unchanged |
 | `make trial-eco TRIAL_LEVEL=...` | the trial ECO at 897.1 ps on a copy of a level's routed database |
 | `make eco1-slice`, `eco1-outer`, `eco1-top` | the first ECO round of the OTU3e2 revision on a copy of a level's database; the top's reads the partitions' OTU3e2 views |
 | `make signoff-eco1` | sign-off of the OTU3e2 revision of every level by its own configuration (`signoff/LEVEL_eco.toml`) |
 | `make eco1-views` | the Liberty views and abstract of each level's OTU3e2 revision |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level and revision in `build/handoff/`, with a manifest; fails while any view is missing |
 | `make cell-count` | cells, flops and area per unit of a level's netlist |
-| `make signoff` | `signoff run` on each level in order, then the project's own checks below |
+| `make signoff` | `signoff run` on each level and revision in order, then the project's own checks below; `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
 | `make own-checks` | flat timing of the hierarchy in `sta`, skew across levels, floorplan targets |
 | `make own-checks-eco1` | flat timing and skew across levels of the OTU3e2 revision at its periods |
 | `make xcheck` | the four-state simulation in Icarus |
 | `make scan-sim` | the scan shift and capture simulation through every chain |
+| `make scan-sim-eco1` | the same simulation on the OTU3e2 revision's final netlists |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
 
 `build/` is made by the commands and never committed.
