@@ -141,5 +141,10 @@ C4: clean build of ``87cec15``
 
 ``make -j2 NUM_CORES=8 SIGNOFF_ARGS=--record signoff`` from a clean clone
 of ``87cec15`` with an empty HOME and an empty build folder, started at
-14:19 UTC. It had not finished when this record was written; its results
-are not in any table yet.
+14:19 UTC. By 15:39 ``fec_outer`` was routed, with the same route
+checksum (a673983b...) as this build and the clean run of ``dc1be92``,
+and signed off in both revisions (SIGNOFF PASS ``fec_outer``, 27 passed;
+SIGNOFF PASS ``fec_outer_eco``, 28 passed), and the slice was routed with
+the same route checksum as before (742bfd5e...) and in its ECO stage. The
+run was then stopped; the top was not reached, so none of its results are
+in any table.

@@ -576,7 +576,7 @@ at FF.
    * - C4
      - all
      - ``make -j2 NUM_CORES=8 SIGNOFF_ARGS=--record signoff`` from an empty build at ``87cec15``
-     - started; not finished when its record was written
+     - stopped with the session at the slice's ECO stage: ``fec_outer`` routed (5_2_route checksum a673983b..., as in this build and the clean run of ``dc1be92``) and signed off in both revisions (SIGNOFF PASS ``fec_outer``, 27 passed; ``fec_outer_eco``, 28 passed); the slice routed (5_2_route 742bfd5e..., as before); the top not started
      - not finished
      - not finished
      - not finished

@@ -35,8 +35,10 @@ rebuilds T16e4 but T16e5. T16e5 routed with no violation (setup +12.8 ps at
 SS, hold +2.0 ps at FF on the pass's extraction), and its sign-off and the
 OTU3e2 round on it (E5) ran, but their verdicts, change lists and own
 checks were lost with the machine before they were read. A clean build of
-`87cec15` (C4) was started and had not finished at this commit; until it
-has, nothing in the table is from main's flow.
+`87cec15` (C4) reached the slice's ECO stage (`fec_outer` signed off in
+both revisions, both partitions' routes bit for bit as before) and was
+stopped before the top; until a build of main finishes, nothing in the
+table is from main's flow.
 
 The top's routed database T16 went through the ECO stage: the first pass
 of T16e3, unchanged, then the new post-route pass (`eco/post_route.tcl`,
