@@ -584,6 +584,28 @@ at FF.
      - not finished
      - not finished
      - not finished
+   * - C5
+     - all
+     - ``make -j4 NUM_CORES=8 SIGNOFF_ARGS=--record signoff`` from an empty build and an empty HOME at ``d8af97b`` (flow of ``87cec15``), 4 h 45 min; the release run of 1.0
+     - SIGNOFF PASS at every level and revision (``fec_outer`` 27, ``fec_outer_eco`` 28, ``fec_slice`` 28, ``fec_slice_eco`` 29, ``fec_top`` 29, ``fec_top_eco`` 30 groups); partitions' routes bit for bit C2's; top route 5_2_route d030f289...; own checks: flat setup and skew across a boundary fail (pending rows), the rest pass
+     - ``fec_top`` +27.2 (func, SS); partitions as C2
+     - 0 in sign-off; flat -61.0 (4 endpoints)
+     - ``fec_top`` +5.5 (FF), +24.9 (SS)
+     - 0
+     - 0 (router), DRC 0, LVS 0
+     - 19,267 top; 34,933; 19,561
+     - 2,832 + 94,764 (top)
+   * - E6
+     - ``fec_top``
+     - ``eco/round1.tcl`` at 897.1 ps on C5's top, the partitions' OTU3e2 views of C5
+     - SIGNOFF PASS ``fec_top_eco`` (30 groups): 44.59 Gbit/s, 153.55 mW, 0.036% added or moved, SLVT 0.54%; flat setup -49.2 ps (9 endpoints) and skew across a boundary (+46.2 ps SS, -55.6 ps FF against 44.9 ps) open
+     - +10.5 (func, SS)
+     - 0 in sign-off; flat -193.1 (9 endpoints)
+     - +1.1 (FF)
+     - incremental route
+     - 0 (router)
+     - 7 added, 7 Vt swaps (0.036%)
+     - SLVT 0.54%
 
 Records
 -------
@@ -629,3 +651,7 @@ Records
   boundary, the port latency files and the boundary step of the post-route
   pass (T16e5a, T16e5), the OTU3e2 round on T16e5 (E5), and the clean
   build C4.
+- ``tenth_routing.rst``: the clean build C5 of ``d8af97b``, the release
+  run of 1.0: every level's verdicts in both revisions, the top's ECO stage
+  (the boundary step sized one leaf buffer and moved none), the OTU3e2
+  round on the top (E6), the own checks, and the ``--release`` runs.

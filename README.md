@@ -9,62 +9,69 @@ decoder-failure interrupt. It is built in ASAP7 with OpenROAD-flow-scripts as
 three levels: `fec_slice` (five 256x128 SRAMs, hardened once and placed four
 times), `fec_outer` and `fec_top`.
 
-![fec_top after routing](runs/img/fec_top_t16e4.png)
+![fec_top after routing](runs/img/fec_top_c5.png)
 
-`fec_top` after detailed routing and the ECO stage (run T16e4): the four `fec_slice` instances
+`fec_top` after detailed routing and the ECO stage (clean build C5): the four `fec_slice` instances
 along the south edge, `fec_outer` above the middle channel, and the top's
 own logic in the band, coloured by unit; the middle channel between the
 slices is held empty during global placement.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not declared. Every
-level ends `SIGNOFF PASS` at the base clock and at 897.1 ps after the
-OTU3e2 round (`fec_top` +17.2 ps and +3.5 ps at 929.8 ps, +11.0 ps and +1.1 ps at 897.1 ps), but two of the project's own checks fail on
-the top in both revisions: flat timing of the hierarchy, on the crossbar
-mask paths into `u_slice0`, and the skew of register pairs across a
-partition boundary. Both stand in `signoff/pending` with their figures and
-causes. No clean build has been run from the commit that these figures
-come from, so the release run is still to come.
+**Release 1.0 is commit `d8af97b`.** One `make signoff` of that commit from
+a clean clone, with an empty HOME and an empty build folder (clean build
+C5, `make -j4 NUM_CORES=8 SIGNOFF_ARGS=--record signoff`, 4 h 45 min),
+rebuilt every level from the RTL to GDS in both revisions and gave
+`SIGNOFF PASS` for all six configurations: `fec_slice`, `fec_outer` and
+`fec_top` at 929.8 ps (1.0755 GHz), and `fec_slice_eco`, `fec_outer_eco`
+and `fec_top_eco` at 897.1 ps (1.1146 GHz) after the OTU3e2 round. Each
+configuration was then run again with `--release` on that build; the
+record [runs/tenth_routing.rst](runs/tenth_routing.rst) gives those
+verdicts. The commits after `d8af97b` change records, this README and the
+pending rows only.
 
-The figures below are those of T16e4 and E4, built by the flow of
-`ee31be6`. Commit `87cec15` changed the top's post-route pass (the
-boundary registers lined up with the registers behind each partition
-port, [runs/ninth_routing.rst](runs/ninth_routing.rst)), so main no longer
-rebuilds T16e4 but T16e5. T16e5 routed with no violation (setup +12.8 ps at
-SS, hold +2.0 ps at FF on the pass's extraction), and its sign-off and the
-OTU3e2 round on it (E5) ran, but their verdicts, change lists and own
-checks were lost with the machine before they were read. A clean build of
-`87cec15` (C4) reached the slice's ECO stage (`fec_outer` signed off in
-both revisions, both partitions' routes bit for bit as before) and was
-stopped before the top; until a build of main finishes, nothing in the
-table is from main's flow.
+What is signed off: every check of the `signoff` command on every level
+and revision, at the periods above. What is open: two of the project's own
+checks fail on the top in both revisions, and stand in `signoff/pending`
+with their figures, causes and attempts:
 
-The top's routed database T16 went through the ECO stage: the first pass
-of T16e3, unchanged, then the new post-route pass (`eco/post_route.tcl`,
-run T16e4), which repairs on the first pass's extraction what the first
-pass had timed without wires. It put eleven repeaters on the two scan
-output nets, three mask nets and two funnel clock leaves, sized two cells
-and put 70 delay cells in front of hold endpoints, with a larger margin on
-paths from the slices, where flat timing reads hold worse than the slices'
-views. On T16e4 sign-off passes setup (+17.2 ps at SS), hold
-(+3.5 ps at FF), slew, clock slew, IR drop (VDD 1.13%, VSS 1.31%), DRC and LVS,
-and power comes to 149.39 mW over all levels. The top's OTU3e2 round
-(E4, `make eco1-top`) closes 897.1 ps on the partitions' OTU3e2 views with
-7 buffers and 9 Vt swaps (0.036% of the cells), SLVT 0.55%: setup
-+11.0 ps, hold +0.4 ps on the ECO's extraction, and sign-off of the OTU3e2 configuration passes (+11.0 ps setup at SS, +1.1 ps hold at FF, 44.59 Gbit/s, 153.54 mW).
+- flat timing of the hierarchy misses setup at SS on crossbar mask bits
+  into `u_slice0`: -36.1 ps (4 endpoints) at 929.8 ps and -49.2 ps
+  (9 endpoints) at 897.1 ps, where sign-off through the slice's view meets
+  them. Hold is met flat at SS and FF, and so is setup at FF and in shift.
+  The slice's view times its inputs from an ideal edge, and the mask nets
+  reach the slice with a slow one; four attempts at the top have not
+  closed it, and the fix left (the slice's inputs constrained with the
+  top's edges) rebuilds the partitions.
+- the skew of register pairs across a partition boundary is within
+  46.5 ps at SS (+46.3 ps) at 929.8 ps, and misses at FF (-55.6 ps,
+  `u_slice2/stat_ones[0]` into `u_stat`); at 897.1 ps the limit is 44.9 ps
+  and both corners miss (+46.2 ps at SS, -55.6 ps at FF). Three attempts
+  have not closed it.
 
-Flat timing of the hierarchy meets hold at SS and FF in both revisions and
-misses setup at SS on four crossbar mask bits into `u_slice0` (-39.5 ps at
-929.8 ps; -52.3 ps and 9 endpoints at 897.1 ps), where sign-off through the
-slice's view meets them. The mean clock arrival of each partition lies
-within 22.5 ps of the top's at SS, but single register pairs across a
-boundary stand up to 64.5 ps apart against 46.5 ps.
+Release 1.0 is declared under the rule that a miss may remain once three
+different, well-founded attempts have not closed it; these rows are that
+case, and a chip team receiving the block should read them before
+integration.
+
+The top's routed database went through the ECO stage: the first pass
+(`eco/base_fix.tcl`), then the post-route pass (`eco/post_route.tcl`) in
+two sessions on the first pass's extraction. Round a sized the leaf clock
+buffer ahead of the latest boundary registers and put in two clock and
+nine data repeaters; round b put 35 delay cells in front of hold
+endpoints. On C5 sign-off passes setup (+27.2 ps at SS), hold (+5.5 ps at
+FF), slew, IR drop (VDD 1.13%, VSS 1.31%), DRC and LVS, and power comes to
+149.39 mW over all levels. The top's OTU3e2 round (E6, `make eco1-top`)
+closes 897.1 ps on the partitions' OTU3e2 views with 7 hold buffers and 7
+Vt swaps (0.036% of the cells), SLVT 0.54%; its sign-off passes (+10.5 ps
+setup at SS, +1.1 ps hold at FF, 44.59 Gbit/s, 153.55 mW).
 
 The figures come from the runs named in the table; [runs/runs.rst](runs/runs.rst)
-gives their commits. T16e4 and E4 were built by the flow of `ee31be6`,
-on the partitions of C2 and E3 and the RTL of `f3f1a28`; the table's other
-runs are as their records give. The records are
+gives their commits. The figures of every level and revision in the
+table below come from the clean build C5 of `d8af97b` (flow of `87cec15`,
+RTL of `f3f1a28`), unless a row names another run; the other runs are as
+their records give. The records are
+[runs/tenth_routing.rst](runs/tenth_routing.rst),
 [runs/ninth_routing.rst](runs/ninth_routing.rst),
 [runs/eighth_routing.rst](runs/eighth_routing.rst),
 [runs/seventh_routing.rst](runs/seventh_routing.rst),
@@ -100,34 +107,33 @@ change needs a reason from a report, a review or a failing test.
 | line clock | 929.8 ps (1.0755 GHz) | constraints at 929.8 ps | all |
 | throughput (`bench_frame_cycles`) | at most 3,264 cycles | 3,264 | bench `workload` |
 | latency, first word in to last word out | at most 16,320 cycles | 15,211 in the bench; 16,315 worst case of the schedule | bench `workload`, `spacing` |
-| setup slack, SS, signed off | 0 or better | `fec_outer` +98.5 ps; `fec_slice` +16.6 ps; `fec_top` +17.2 ps, every mode and corner, scan outputs included | C2, C3, T16e4 |
-| hold slack, FF, signed off | 0 or better | `fec_outer` +3.5 ps; `fec_slice` +5.0 ps; `fec_top` +3.5 ps at FF, +26.5 ps at SS (T16e3: -3.4 ps at FF) | C2, C3, T16e4 |
-| OTU3e2 revision at 897.1 ps, signed off | setup and hold 0 or better, at most 3% of cells added or moved, SLVT at most 35% | `fec_slice` +13.1 ps and +5.0 ps, 7 Vt swaps, 0 added or moved; `fec_outer` +87.1 ps and +3.5 ps, no change; `fec_top` +11.0 ps and +0.4 ps, 7 added, 9 Vt swaps, 0.036% added or moved, sign-off PASS | E3, C3, E4 |
-| flat timing of the hierarchy | 0 or better | base: setup -39.5 ps (func, SS, `u_crossbar.xb_mask[52]` into `u_slice0`, 4 endpoints), met at FF and in shift; hold +3.3 ps (SS) and +2.9 ps (FF). OTU3e2: setup -52.3 ps (func, SS, 9 endpoints), hold met (T16e3: setup -54.9 ps, hold -15.7 ps) | T16e4, E4 |
-| clock arrival across levels | within 46.5 ps of the top's mean (44.9 ps at 897.1 ps) | slices +2.2 to +12.0 ps from the top's mean at SS; `fec_outer` +22.5 ps; `axi_clk` -3.1 ps; worst skew across a boundary -64.5 ps at SS (`u_tx_framer.rd_row[5]` into `u_slice1`) and -54.5 ps at FF, the same pairs at 897.1 ps (-64.7 ps, -54.5 ps); sign-off's port skew passes | T16e4, E4 |
+| setup slack, SS, signed off | 0 or better | `fec_outer` +98.5 ps; `fec_slice` +16.6 ps; `fec_top` +27.2 ps, every mode and corner, scan outputs included | C5 |
+| hold slack, FF, signed off | 0 or better | `fec_outer` +3.5 ps; `fec_slice` +5.0 ps; `fec_top` +5.5 ps at FF, +24.9 ps at SS | C5 |
+| OTU3e2 revision at 897.1 ps, signed off | setup and hold 0 or better, at most 3% of cells added or moved, SLVT at most 35% | `fec_slice` +13.1 ps and +5.0 ps, 7 Vt swaps, 0 added or moved; `fec_outer` +87.1 ps and +3.5 ps, no change; `fec_top` +10.5 ps and +1.1 ps, 7 added, 7 Vt swaps, 0.036% added or moved; SIGNOFF PASS at every level | C5 (E6 on the top) |
+| flat timing of the hierarchy | 0 or better | **open**: base: setup -36.1 ps (func, SS, `u_crossbar.xb_mask[52]` into `u_slice0`, 4 endpoints), met at FF and in shift; hold +2.6 ps (SS) and +2.7 ps (FF). OTU3e2: setup -49.2 ps (func, SS, `xb_mask[95]`, 9 endpoints), hold +2.5 ps (SS) and +1.1 ps (FF) | C5 (E6) |
+| clock arrival across levels | within 46.5 ps of the top's mean (44.9 ps at 897.1 ps) | slices +4.9 to +14.5 ps from the top's mean at SS, +13.3 to +22.3 ps at FF; `fec_outer` +24.9 ps and +20.0 ps; `axi_clk` -0.3 ps and -16.9 ps; worst skew across a boundary +46.3 ps at SS (met) and **-55.6 ps at FF** (`u_slice2/stat_ones[0]` into `u_stat`); at 897.1 ps **+46.2 ps at SS and -55.6 ps at FF**; sign-off's port skew passes | C5 (E6) |
 | global-route overflow | none | 0 at the partitions; `fec_top` 0 after every route (T14: 60 gcells after repair, at the middle channel's mouth) | C2, T16 |
-| detailed-route, DRC and LVS faults | none | 0, 0, 0 at every level (the top's DRC deck on 292 of its 1,457 windows) | C2, T16e4 |
-| utilization on the placed scan netlist | 56% per partition | 55.8% slice, 56.3% outer (57.6% and 57.7% after routing) | R8 and R9, R7 |
+| detailed-route, DRC and LVS faults | none | 0, 0, 0 at every level (the top's DRC deck on 292 of its 1,457 windows) | C5 |
+| utilization on the placed scan netlist | 56% per partition | 55.8% slice, 56.3% outer (57.6% and 57.8% after routing) | C5 |
 | outlines, channels | slice 2:1, outer square, top 3:2; channels at most 12 um | outlines as in the table above; channel below `fec_outer` 11.90 um; `make check-targets` passes at every level | all, T8 |
 | SRAM orientation | R0, R180, MX or MY only | R180 and MX | R6 |
-| SLVT share | at most 15% at base, 35% after an ECO round | 0.3% slice, 0.2% outer, 0.51% top after routing; 0.37%, 0.21% and 0.55% after the OTU3e2 rounds | C2, T16e4, E3, E4 |
-| IR drop | partitions at most 1% per rail, top at most 2% | `fec_outer` 0.24%; `fec_slice` 0.25%; `fec_top` VDD 1.13%, VSS 1.31% (T16e3: 0.84%, 0.88%) | C2, T16e4 |
-| power on the workload, SRAMs at 1.5 mW or more | reported | `fec_outer` 5.41 mW; `fec_slice` 32.91 mW, of which 22.83 mW SRAM; `fec_top` 149.39 mW over all levels, 12.33 mW of it in the top's own cells | C2, T16e4 |
-| mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (`fec_outer` run), 29 of 30 and 19 of 20 (`fec_slice` run), 27 of 30 and 19 of 20 (`fec_top` run) | R7, R9, T8 |
-| coverage | 90% of lines and branches | 99.93% of lines, 98.79% of branches (`fec_top` run) | T8 |
+| SLVT share | at most 15% at base, 35% after an ECO round | 0.3% slice, 0.2% outer, 0.5% top after routing (`make check-targets`); 0.54% top after the OTU3e2 round (the round's log) | C5 (E6) |
+| IR drop | partitions at most 1% per rail, top at most 2% | `fec_outer` 0.24% (VDD), 0.24% (VSS); `fec_slice` 0.23%, 0.25%; `fec_top` VDD 1.13%, VSS 1.31%; OTU3e2: `fec_top` 1.16%, 1.35% | C5 |
+| power on the workload, SRAMs at 1.5 mW or more | reported | `fec_outer` 5.41 mW; `fec_slice` 32.91 mW, of which 22.83 mW SRAM; `fec_top` 149.39 mW over all levels, 12.33 mW of it in the top's own cells; OTU3e2: `fec_top` 153.55 mW | C5 |
+| mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (`fec_outer` run), 29 of 30 and 19 of 20 (`fec_slice` run), 27 of 30 and 19 of 20 (`fec_top` run) | C5 |
+| coverage | 90% of lines and branches | 99.93% of lines, 98.79% of branches (`fec_top` run) | C5 |
 | CI time | 180 minutes at most | 16 minutes on a loaded 15-core machine (sign-off runs beside it), empty HOME, clean clone | CI of `1b68376` |
 
-The project's own checks, last run on C2's partitions and T16e4, and on
-E3's partitions and E4 for the OTU3e2 revision: the scan shift and capture
-simulation passes on the routed netlists of every level (the top's six
-chains of 5,598, 5,598, 5,598, 5,598, 4,489 and 43 flops through the
-partitions' own netlists, 0 wrong bits, all 155 clock gates enabled in
-shift; base revision only); the floorplan targets pass at every level; the
+The project's own checks in C5, run by its `make signoff`: the scan shift
+and capture simulation passes on the routed netlists of every level in both
+revisions (the top's six chains of 5,598, 5,598, 5,598, 5,598, 4,489 and 43
+flops through the partitions' own netlists, 0 wrong bits, all 155 clock
+gates enabled in shift); the floorplan targets pass at every level; the
 four-state simulation passes on the RTL (5,510 cycles checked, no unknown
-control output after reset; not rerun in this pass). Flat timing of the
-hierarchy and the skew across partition boundaries fail on the top in
-both revisions as the table gives, and stand in `signoff/pending`. Each
-item is described in [runs/eighth_routing.rst](runs/eighth_routing.rst).
+control output after reset). Flat timing of the hierarchy and the skew
+across partition boundaries fail on the top as the table gives, and stand
+in `signoff/pending`. Each item is described in
+[runs/tenth_routing.rst](runs/tenth_routing.rst).
 
 ## Layout of the repository
 
