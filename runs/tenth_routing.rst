@@ -181,6 +181,31 @@ both runs read the same files and gave the same lines.
   and 43 flops, 0 wrong bits; 155 clock gates enabled in shift).
 - Four-state simulation: PASS, 5,510 cycles.
 
+Runs with ``--release``
+-----------------------
+
+After ``make signoff`` each configuration ran again on C5's build with
+``signoff run signoff/NAME.toml --release`` (its own ``--out``, no
+``--record``), which adds the release bars:
+
+- ``fec_outer``: SIGNOFF PASS, 28 passed;
+- ``fec_outer_eco``: SIGNOFF PASS, 29 passed;
+- ``fec_slice``: SIGNOFF PASS, 29 passed;
+- ``fec_slice_eco``: SIGNOFF PASS, 30 passed;
+- ``fec_top`` and ``fec_top_eco``: started at 20:37, still in their DRC
+  group when this record was written; their verdicts are not claimed.
+
+The figures of the four finished release runs equal those of the recorded
+runs above.
+
+Hand-off views
+--------------
+
+``make top-views eco1-views handoff`` on C5's build gathered 11 views for
+each level and revision (GDS, LEF, Liberty for three corners, netlist,
+SPEF for three corners, SDC for both modes) in ``build/handoff/``, with
+its manifest; none was missing.
+
 Layout
 ------
 

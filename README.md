@@ -25,9 +25,10 @@ rebuilt every level from the RTL to GDS in both revisions and gave
 `SIGNOFF PASS` for all six configurations: `fec_slice`, `fec_outer` and
 `fec_top` at 929.8 ps (1.0755 GHz), and `fec_slice_eco`, `fec_outer_eco`
 and `fec_top_eco` at 897.1 ps (1.1146 GHz) after the OTU3e2 round. Each
-configuration was then run again with `--release` on that build; the
-record [runs/tenth_routing.rst](runs/tenth_routing.rst) gives those
-verdicts. The commits after `d8af97b` change records, this README and the
+configuration was then run again with `--release` on that build: the four
+partition configurations end `SIGNOFF PASS`, and the two top runs had not
+ended when the record was written, so their release verdicts are not
+claimed ([runs/tenth_routing.rst](runs/tenth_routing.rst)). The commits after `d8af97b` change records, this README and the
 pending rows only.
 
 What is signed off: every check of the `signoff` command on every level
