@@ -115,9 +115,9 @@ slice-views:
 outer-views:
 	$(MAKE) --no-print-directory $(call results,fec_outer)/fec_outer.lef
 
-$(call results,fec_slice)/fec_slice.lef: $(call results,fec_slice)/$(VIEW_STAGE).odb flow/write_views.tcl
+$(call results,fec_slice)/fec_slice.lef: $(call results,fec_slice)/$(VIEW_STAGE).odb flow/write_views.tcl constraints/fec_slice.budget.tcl
 	$(call views,fec_slice)
-$(call results,fec_outer)/fec_outer.lef: $(call results,fec_outer)/$(VIEW_STAGE).odb flow/write_views.tcl
+$(call results,fec_outer)/fec_outer.lef: $(call results,fec_outer)/$(VIEW_STAGE).odb flow/write_views.tcl constraints/fec_outer.budget.tcl
 	$(call views,fec_outer)
 $(call results,fec_top)/fec_top.lef: $(call results,fec_top)/6_final.odb flow/write_views.tcl
 	$(call views,fec_top)
@@ -222,10 +222,10 @@ CHECK_STAGE ?= 6_final
 FLAT_SPEF ?= required
 FLAT_TIMEOUT ?= 3600
 
-.PHONY: own-checks own-checks-eco1 flat-timing check-skew check-targets flat-netlists
-own-checks: flat-timing check-skew check-targets
+.PHONY: own-checks own-checks-eco1 flat-timing check-skew check-targets flat-netlists view-gap port-cells
+own-checks: flat-timing check-skew check-targets view-gap
 own-checks-eco1:
-	$(MAKE) --no-print-directory -k FLAT_REVISION=eco1 flat-timing check-skew
+	$(MAKE) --no-print-directory -k FLAT_REVISION=eco1 flat-timing check-skew view-gap
 
 flat-netlists:
 ifneq ($(CHECK_STAGE),6_final)
@@ -269,6 +269,39 @@ flat_sessions = mkdir -p $(FLAT_OUT); status=0; \
 	elif [ $$code -ne 0 ]; then echo "$(2) $$mode $$corner: FAIL (exit $$code), see $$log"; grep -h "^Error\|^FAIL" $$log; status=1; \
 	else echo "$(2) $$mode $$corner: PASS"; fi; \
 	done; done; exit $$status
+
+# VIEWS AGAINST FLAT TIMING
+# Setup at SS and hold at FF through every partition pin of the top, read
+# flat (flow/boundary_budget.tcl, which also writes the figures that the
+# port budgets come from) and through the partitions' timing views
+# (flow/view_timing.tcl). A view may read a pin better than flat by the OCV
+# derate that write_timing_model leaves out of its arcs, at most
+# VIEW_SETUP_TOLERANCE and VIEW_HOLD_TOLERANCE ps (the plan's "Port budgets").
+VIEW_SETUP_TOLERANCE ?= 25
+VIEW_HOLD_TOLERANCE ?= 15
+
+view-gap:
+	mkdir -p $(FLAT_OUT); \
+	for corner in slow fast; do \
+	upper=$$(echo $$corner | tr a-z A-Z); \
+	libs=$$($(call orfs,fec_slice) print-$${upper}_LIB_FILES | sed -n "s/^$${upper}_LIB_FILES: //p"); \
+	if [ -z "$$libs" ]; then echo "view-gap: no Liberty list for the $$corner corner"; exit 1; fi; \
+	for script in boundary_budget view_timing; do \
+	log=$(FLAT_OUT)/$$script.$$corner.log; \
+	FLAT_LIBS="$$libs" FLAT_CORNER=$$corner FLAT_REVISION=$(FLAT_REVISION) FLAT_SPEF=required \
+	timeout $(FLAT_TIMEOUT) sta -no_splash -threads 4 -exit flow/$$script.tcl > $$log 2>&1 || \
+	{ echo "view-gap: $$script $$corner failed, see $$log"; exit 1; }; \
+	done; done; \
+	python3 tools/view_gap.py $(FLAT_OUT) --setup-tolerance $(VIEW_SETUP_TOLERANCE) \
+	--hold-tolerance $(VIEW_HOLD_TOLERANCE) --report $(FLAT_OUT)/view_gap.txt
+
+# Buffers and hold cells behind each input port group of the partitions.
+port-cells:
+	mkdir -p build/checks
+	for level in fec_slice fec_outer; do \
+	PORT_CELLS_ODB=$(call results,$$level)/$(CHECK_STAGE).odb PORT_CELLS_OUT=build/checks/port_cells.$$level.txt \
+	openroad -no_splash -exit -threads 1 flow/port_cells.tcl || exit 1; \
+	cat build/checks/port_cells.$$level.txt; done
 
 # Utilization is judged on the placed databases, the rest on CHECK_STAGE.
 check-targets:
@@ -370,9 +403,10 @@ ECO_FIRST_fec_outer = $(ECO_INPUTS)
 ECO_FIRST_fec_top = $(ECO_INPUTS) eco/clock_balance.tcl eco/clock_wires.tcl flow/fec_top/clock_procs.tcl
 TOP_ECO_INPUTS = $(ECO_FIRST_fec_top) eco/post_route.tcl eco/settings.mk
 # The mean clock arrival of the registers behind each partition port, at the
-# slow corner with an ideal edge at clk. The top's post-route pass lines its
-# own boundary registers up with them.
-ECO_POST_INPUTS_fec_top = $(call results,fec_slice)/fec_slice_slow.ports $(call results,fec_outer)/fec_outer_slow.ports
+# slow and at the fast corner, each in a session of its own, with an ideal
+# edge at clk. The top's post-route pass lines its own boundary registers up
+# with them at both corners.
+ECO_POST_INPUTS_fec_top = $(foreach level,fec_slice fec_outer,$(foreach corner,slow fast,$(call results,$(level))/$(level)_$(corner).ports))
 # The stage always runs its recipe, which keeps the result when the hashes
 # in eco.stamp match: the level's results are touched by flow/restamp.py, so
 # dates can't tell whether the ECO's own inputs changed.
@@ -385,10 +419,10 @@ $(call results,fec_top)/eco.done: $(call results,fec_top)/6_final.odb $(TOP_ECO_
 	$(call eco,fec_top)
 
 # PORT LATENCY
-$(call results,fec_slice)/fec_slice_slow.ports: $(call results,fec_slice)/eco.done flow/port_latency.tcl
-	$(call orfs,fec_slice) run RUN_SCRIPT=$(CURDIR)/flow/port_latency.tcl RUN_LOG_NAME_STEM=port_latency
-$(call results,fec_outer)/fec_outer_slow.ports: $(call results,fec_outer)/eco.done flow/port_latency.tcl
-	$(call orfs,fec_outer) run RUN_SCRIPT=$(CURDIR)/flow/port_latency.tcl RUN_LOG_NAME_STEM=port_latency
+$(call results,fec_slice)/fec_slice_%.ports: $(call results,fec_slice)/eco.done flow/port_latency.tcl
+	$(call orfs,fec_slice) run RUN_SCRIPT=$(CURDIR)/flow/port_latency.tcl PORT_CORNER=$* RUN_LOG_NAME_STEM=port_latency_$*
+$(call results,fec_outer)/fec_outer_%.ports: $(call results,fec_outer)/eco.done flow/port_latency.tcl
+	$(call orfs,fec_outer) run RUN_SCRIPT=$(CURDIR)/flow/port_latency.tcl PORT_CORNER=$* RUN_LOG_NAME_STEM=port_latency_$*
 
 .PHONY: eco-slice eco-outer eco-top
 eco-slice: slice-final
@@ -505,7 +539,7 @@ eco1-views:
 .PHONY: eco1-level-views
 eco1-level-views:
 	results=build/eco1/$(ECO1_LEVEL)/results/asap7/$(ECO1_LEVEL)/eco1; \
-	if [ -f $$results/$(ECO1_LEVEL).lef ] && [ -z "$$(find $$results/6_final.odb flow/write_views.tcl -newer $$results/$(ECO1_LEVEL).lef)" ]; then \
+	if [ -f $$results/$(ECO1_LEVEL).lef ] && [ -z "$$(find $$results/6_final.odb flow/write_views.tcl $(wildcard constraints/$(ECO1_LEVEL).budget.tcl) -newer $$results/$(ECO1_LEVEL).lef)" ]; then \
 	echo "$(ECO1_LEVEL): OTU3e2 views are newer than their database, kept"; \
 	else $(call eco1_views,$(ECO1_LEVEL)); fi
 

@@ -143,3 +143,62 @@ or run that covers it. A test named there that does not yet pass is listed in
        fails is fixed in the base design.
      - the trial ECO's sign-off run at 897.1 ps on every level, before RTL
        freeze (not built yet)
+   * - R18
+     - Found in review of the boundary budgets. Views written with an ideal
+       input edge, made honest alone, only move the -36 ps of the mask paths
+       into ``u_slice0`` from flat timing to the top: the slice's input path
+       uses about 190 of its 325.4 ps, most of it in hold cells, and the top's
+       lane delivers the mask 722.3 ps after the slice registers' mean early
+       clock arrival, against a budget of 604.4 ps.
+     - serious
+     - The views carry a 200 ps edge limit on every data input and are
+       written at that edge (the fast view at the fastest edge measured at
+       FF), so the top repairs its lanes against true arcs and holds the
+       edge. The measured budgets are generated into the partitions' budget tables;
+       the partitions keep the 65% split while the top closes its lanes.
+     - ``make flat-timing`` and ``make view-gap`` on the rebuilt top (run
+       record "Eleventh routing pass")
+   * - R19
+     - A minimum input delay taken as the launch register's clock-to-output
+       less the 46.5 ps skew budget comes out near 0.0, and so does the one
+       measured from the top's routed figures at FF (-32.6 to +15.1 ps on the
+       slice's groups), so it removes no hold cell.
+     - moderate
+     - The hold cells stay, and the plan says what they pay for: the slice's
+       port registers sit 18 to 24 ps after its mean clock arrival at FF.
+       Moving them earlier on the slice's tree is the lever left on that
+       side, and is not built.
+     - the hold-cell count behind each input group (``flow/port_cells.tcl``),
+       1,255 in the slice on release 1.0
+   * - R20
+     - A driving cell in the views counts the top's driver twice, since
+       ``write_timing_model`` folds it into every arc and the top times its
+       own driver (a BUFx4 takes 23 to 30 ps at FF, more than the flat hold
+       margin of +1.1 to +2.7 ps).
+     - serious
+     - The views are written with the input edge of each port group and no
+       driving cell. Synthesis and repair of the partitions keep a BUFx4
+       driving cell.
+     - ``make view-gap`` (hold at FF within 15 ps of flat)
+   * - R21
+     - The skew misses across a boundary come from single leaves, not from
+       the corner match of the clock chains: the statistics counters behind
+       ``clkbuf_5_13__f_clk_regs`` stood 55.6 ps early at FF after the
+       boundary step sized that leaf from latencies written at SS only.
+     - serious
+     - The partitions' port latencies are written at SS and at FF, each in a
+       session of its own. The top's boundary step judges both corners,
+       sizes no leaf ahead of a register that is early at either, and puts
+       clock delay buffers in front of registers more than 46 ps early where
+       their outputs keep 30 ps of setup slack over the delay.
+     - ``make check-skew`` at SS and FF in both revisions
+   * - R22
+     - The OTU3e2 round cannot remove hold cells, so a boundary path with
+       less flat slack at base than the 32.7 ps that the period loses keeps
+       its deficit at 897.1 ps (-36.1 ps at base became -49.2 ps).
+     - serious
+     - Boundary paths need the closure margin in flat timing at base. The
+       top's ECO aims 30 ps over zero through the views, and ``make
+       view-gap`` bounds how much better than flat a view may read them.
+       An OTU3e2 round that aims at zero in flat timing is not built.
+     - ``make own-checks-eco1`` (flat timing at 897.1 ps)

@@ -8,6 +8,87 @@ revision of the design runs the line clock at 929.8 ps for OTU3. The OTU3e2
 revision runs it at 897.1 ps and is made by timing ECO rounds on the routed
 base databases of all three levels.
 
+Release 1.0
+-----------
+
+Release 1.0 is commit ``d8af97b``. Its figures come from the clean build C5,
+one ``make signoff`` of that commit from a clean clone with an empty HOME and
+an empty build folder. C5 rebuilt every level from the RTL to GDS in both
+revisions and signed off all six configurations. The OTU3e2 revision of the
+top is round E6 on the top of C5. The run record *Tenth routing pass* gives
+the figures below, and the run table *Runs* (rows C5 and E6) gives the
+commits.
+
+.. list-table:: Sign-off of release 1.0
+   :header-rows: 1
+
+   * - configuration
+     - line clock
+     - verdict
+     - setup, SS
+     - hold, FF
+     - IR drop, VDD and VSS
+     - power
+     - run
+   * - ``fec_outer``
+     - 929.8 ps
+     - PASS, 27 groups
+     - +98.5 ps
+     - +3.5 ps
+     - 0.24%, 0.24%
+     - 5.41 mW
+     - C5
+   * - ``fec_slice``
+     - 929.8 ps
+     - PASS, 28 groups
+     - +16.6 ps
+     - +5.0 ps
+     - 0.23%, 0.25%
+     - 32.91 mW
+     - C5
+   * - ``fec_top``
+     - 929.8 ps
+     - PASS, 29 groups
+     - +27.2 ps
+     - +5.5 ps
+     - 1.13%, 1.31%
+     - 149.39 mW
+     - C5
+   * - ``fec_outer_eco``
+     - 897.1 ps
+     - PASS, 28 groups
+     - +87.1 ps
+     - +3.5 ps
+     - 0.24%, 0.25%
+     - 5.60 mW
+     - C5
+   * - ``fec_slice_eco``
+     - 897.1 ps
+     - PASS, 29 groups
+     - +13.1 ps
+     - +5.0 ps
+     - 0.24%, 0.26%
+     - 33.79 mW
+     - C5
+   * - ``fec_top_eco``
+     - 897.1 ps
+     - PASS, 30 groups
+     - +10.5 ps
+     - +1.1 ps
+     - 1.16%, 1.35%
+     - 153.55 mW
+     - E6 on C5
+
+The OTU3e2 rounds add or move no cell in the partitions. ``fec_slice_eco``
+has seven Vt swaps, and ``fec_outer_eco`` is the base layout unchanged. On
+the top, E6 added seven hold buffers and swapped the Vt of seven cells
+(0.036% of the cells added or moved), which leaves SLVT at 0.54% of the
+cells.
+
+Sign-off passes at every level. Two of the project's own checks fail on the
+top in both revisions and are described under `Open items`_, which should be
+read before integration.
+
 Clocks
 ------
 
@@ -157,6 +238,22 @@ of the 10 ns test period. The constraints assume a ``BUFx4_ASAP7_75t_R``
 driving each input, 4 fF on each output and 10 fF on the AXI outputs and
 ``irq``.
 
+Partition boundaries
+~~~~~~~~~~~~~~~~~~~~
+
+Every partition port but ``clk``, ``scan_en`` and the chain ends is
+registered at the partition edge. At release 1.0 the partitions'
+constraints give 65% of the period to the outside and 35% to the inside
+(604.4 ps and 325.4 ps at 929.8 ps), counted from the mean clock arrival at
+the partition's registers. The minimum input delay is 0.
+
+The top does not keep to the outside share on every pin. On C5 the top's
+routed arrival at the slice's ``xb_mask`` pins was 722.3 ps at SS, counted
+from the mean early clock arrival of the slice's registers, which is beyond
+the 604.4 ps budget. The slice's sign-off assumes the budget. These
+paths are therefore covered only by the top's sign-off, which times each of
+them whole through the slice's view, and by flat timing.
+
 Scan
 ----
 
@@ -164,8 +261,7 @@ All three levels have full scan, with one chain per clock. The flow
 stitches the chains by location after global placement
 (``flow/scan_stitch.tcl``, set by ``SCAN_CHAINS`` in ``flow/LEVEL/config.mk``).
 The order of the flops therefore changes from build to build and must be
-taken from the hand-off netlist. The lengths below are those that the
-stitcher reported in the runs named.
+taken from the hand-off netlist. The lengths below are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -175,38 +271,32 @@ stitcher reported in the runs named.
      - clock
      - path
      - flops
-     - run
    * - ``fec_slice``
      - 0
      - ``clk``
      - ``scan_in`` to ``scan_out``
      - 5,598
-     - R9
    * - ``fec_outer``
      - 0
      - ``clk``
      - ``scan_in`` to ``scan_out``
      - 1,266
-     - R7
    * - ``fec_top``
      - 0 to 3
      - ``clk``
      - ``scan_in[i]``, slice *i*, ``scan_out[i]``
      - 5,598 each
-     - R9
    * - ``fec_top``
      - 4
      - ``clk``
      - ``scan_in[4]``, ``fec_outer`` (1,266), the top's line registers
        (3,223), ``scan_out[4]``
      - 4,489
-     - R7, T8
    * - ``fec_top``
      - 5
      - ``axi_clk``
      - ``scan_in[5]``, the top's AXI registers, ``scan_out[5]``
      - 43
-     - T8
 
 The longest chain takes 5,598 shift cycles per load, about 56 us at 100 MHz.
 
@@ -223,9 +313,10 @@ The modes are set as follows:
 
 The scan flops have only a ``QN`` output, and each link runs from ``QN`` to
 the next ``SI``, so each flop inverts. The polarity at ``scan_out`` must be
-traced from the netlist, as our scan simulation does. That simulation passes
-on the routed netlists of R9, R7 and T8 (the top with the partitions'
-netlists in place), with no wrong bit and all 155 clock gates open in shift.
+traced from the netlist, as our scan simulation does. On C5 that simulation
+passes on the routed netlists of every level in both revisions (the top with
+the partitions' own netlists in place), with no wrong bit and all 155 clock
+gates open in shift.
 
 Power
 -----
@@ -253,60 +344,14 @@ of the testbench, at TT with the line clock at the period of the revision.
 Glitches are not counted. The SRAM view has no power tables, and each SRAM
 counts with at least 1.5 mW, so the figures of ``fec_slice`` and ``fec_top``
 are estimates. At the top each partition instance counts with the power of
-its partition run. The drops are given as shares of the 0.70 V supply.
+its partition run, and the top's figure covers every level. The drops are
+given as shares of the 0.70 V supply in the table under `Release 1.0`_.
 
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - run
-     - line clock
-     - power
-     - VDD drop
-     - VSS drop
-     - drop limit
-   * - ``fec_slice``
-     - R9
-     - 929.8 ps
-     - 32.91 mW, 22.83 mW of it in the SRAMs
-     - 0.23% (1.63 mV)
-     - 0.25% (1.75 mV)
-     - 1%
-   * - ``fec_outer``
-     - R7
-     - 929.8 ps
-     - 5.41 mW
-     - 0.26% (1.80 mV)
-     - 0.26% (1.82 mV)
-     - 1%
-   * - ``fec_top``
-     - T16e4
-     - 929.8 ps
-     - 149.39 mW over all levels
-     - 1.13% (7.91 mV)
-     - 1.31% (9.19 mV)
-     - 2%
-   * - ``fec_slice``
-     - E2
-     - 897.1 ps
-     - 33.79 mW
-     - 
-     - 0.26%
-
-     - 1%
-   * - ``fec_outer``
-     - E2
-     - 897.1 ps
-     - 5.60 mW
-     - 
-     - 0.27%
-     - 1%
-
-Of the 149.39 mW of the top in T16e4, the four slices and ``fec_outer``
-take 137.06 mW and the cells of the top itself 12.33 mW. The worst VDD
-point lies inside ``u_slice0`` and the worst VSS point inside ``u_slice3``,
-where sign-off feeds each partition's power in at its centre. At 897.1 ps (E4, with the partitions of E3) the top draws 153.54 mW over all levels, with drops of 1.16% (VDD) and 1.35% (VSS).
-The E2 rows give the worse rail only.
+In C5 the four slices and ``fec_outer`` take 137.06 mW of the top's
+149.39 mW and the cells of the top itself 12.33 mW. Each slice draws
+32.91 mW, 22.83 mW of it in its SRAMs. The worst VDD point (7.91 mV) lies
+inside ``u_slice0`` and the worst VSS point (9.19 mV) inside ``u_slice3``,
+where sign-off feeds each partition's power in at its centre.
 
 Hand-off views
 --------------
@@ -320,99 +365,140 @@ the base netlist and checks that ports, pins, outline, logic and clock tree
 are those of the base database, so the device floorplan is the same for both
 revisions.
 
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - base revision
-     - OTU3e2 revision
-   * - ``fec_slice``
-     - R9 (rebuilt as C2 and C3), sign-off PASS
-     - E3, seven Vt swaps on C2, sign-off PASS
-   * - ``fec_outer``
-     - C1 (rebuilt as C2 and C3), sign-off PASS
-     - E3, no change, sign-off PASS
-   * - ``fec_top``
-     - T16e4, sign-off PASS
-     - E4, seven buffers and nine Vt swaps on T16e4, sign-off PASS
-
 ``make handoff`` gathers the views of each level and revision into
-``build/handoff/LEVEL/REVISION/``, where ``REVISION`` is ``base`` or ``eco``.
+``build/handoff/LEVEL/REVISION/``, where ``REVISION`` is ``base`` or ``eco``,
+with a ``MANIFEST`` that gives each file with its SHA-256 and its source.
 SPEF and SDC are taken from sign-off, so each level and revision must have
 been through sign-off first. The target gathers nothing while any view of a
-revision is missing. Run on the signed-off databases of this table, it gathered
-eleven views in each of the six folders.
+revision is missing. The views of the top and of the OTU3e2 revisions are
+written first by ``make top-views eco1-views``. On C5 the three targets
+gathered all eleven views in each of the six folders.
+
+GDS
+~~~
+
+``LEVEL.gds`` is the routed layout with fill. That of the top has the
+partition layouts merged in.
+
+LEF abstract
+~~~~~~~~~~~~
+
+``LEVEL.lef`` gives the pins on their planned edges and the supplies on M6
+(partitions) or M9 (top). The abstract of a partition blocks each layer that
+the partition routes on, and the top routes over it on M7. ``fec_outer``
+routes only up to M5, and its abstract leaves M6 open between the supply
+straps.
+
+Liberty
+~~~~~~~
+
+``LEVEL_slow.lib``, ``LEVEL_typical.lib`` and ``LEVEL_fast.lib`` are timing
+models at SS, TT and FF, written by ``flow/write_views.tcl``. At release 1.0
+every view was characterized as follows:
+
+- from the routed database, on its extracted parasitics with the clock tree
+  propagated, to carry the insertion delay
+- one corner per session, because a session with several corners gives the
+  fast view the slow clock-to-output
+- with no driving cell, because ``write_timing_model`` would count it into
+  every arc
+- with an ideal edge at every input, as no input transition is set
+- with 4.0 fF on every output (at the top, 10 fF on the AXI outputs and
+  ``irq``)
+- in the func mode, at the line period of the revision
+
+At release 1.0 the partitions' views read boundary paths better than flat
+timing. The views time each input from an ideal edge, while the top drives
+many partition pins with a slow one. On the mask paths into ``u_slice0``
+flat timing also reads the capture clock latency shorter than the slice's
+view does. We compared every partition pin of the top on C5, as the slack
+through the views minus the flat slack:
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file
-     - content
-   * - GDS
-     - ``LEVEL.gds``
-     - the routed layout with fill, at the top with the partition layouts
-       merged in
-   * - LEF
-     - ``LEVEL.lef``
-     - abstract with pins on their planned edges and supplies on M6
-       (partitions) or M9 (top)
-   * - Liberty
-     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - timing model at SS, TT and FF
-   * - netlist
-     - ``LEVEL.v``
-     - the final Verilog netlist with scan
-   * - SPEF
-     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
-     - the sign-off extraction of the final layout at each corner
-   * - SDC
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - the constraints of each mode as sign-off applied them, at the clock
-       periods of the revision
-   * - manifest
-     - ``MANIFEST``
-     - each file of the folder with its SHA-256 and its source
+   * - check
+     - corner
+     - worst gap
+   * - setup
+     - SS
+     - 73.7 ps
+   * - hold
+     - FF
+     - 13.3 ps
 
-The abstract of a partition blocks each layer that the partition routes
-on, and the top routes over it on M7. ``fec_outer`` routes only up to M5,
-and its abstract leaves M6 open between the supply straps. The Liberty views
-are written from the routed database on its extracted parasitics with the
-clock tree propagated, one corner per session, so they carry the insertion
-delay. Those of the partitions have no driving cell on their inputs. The
-SRAM timing inside ``fec_slice`` and ``fec_top`` rests on the typical-only
-view of the kit with a 10% derate, and any slack that involves an SRAM is an
-estimate.
+A chip team that times the block through these views must add that margin
+to the paths through a partition pin, or time the hierarchy flat from the
+netlists and SPEF of every level, as ``make flat-timing`` does. The slack
+through the views comes from ``flow/view_timing.tcl`` and the flat slack
+from ``flow/boundary_budget.tcl``, both Tcl scripts for ``sta``, and
+``tools/view_gap.py`` compares the two pin by pin.
 
-What was not checked
---------------------
+Netlist
+~~~~~~~
 
-The design is not signed off, because two of the project's own checks
-fail on both revisions while sign-off passes. Each stands in
-``signoff/pending`` with its figure, cause and the attempts made, and the
-record *Eighth routing pass* gives the paths.
+``LEVEL.v`` is the final Verilog netlist with scan. The scan order and the
+polarity at each ``scan_out`` are taken from it.
+
+SPEF
+~~~~
+
+``LEVEL_SS.spef``, ``LEVEL_TT.spef`` and ``LEVEL_FF.spef`` are the sign-off
+extraction of the final layout at each corner.
+
+SDC
+~~~
+
+``LEVEL_func.sdc`` and ``LEVEL_shift.sdc`` are the constraints of each mode
+as sign-off applied them at SS, at the clock periods of the revision.
+
+Open items
+----------
+
+Two of the project's own checks fail on the top in both revisions. Each
+stands in ``signoff/pending`` with its figure, its cause and the attempts
+made (at least three), and the run record *Ninth routing pass* traces both.
 
 - Flat timing of the hierarchy (the partitions through their netlists and
-  SPEF) misses setup at SS on the crossbar mask paths into ``u_slice0``:
-  -39.5 ps at 929.8 ps (4 endpoints) and -52.3 ps at 897.1 ps (9
-  endpoints), where sign-off through the slice's Liberty view meets them.
-  The launching registers sit late on the top's tree and the capturing
-  registers early in the slice's, and the view reads these paths better
-  than flat timing. Hold is met flat at SS and FF in both revisions.
-- The skew across a partition boundary reaches -64.5 ps at SS against
-  46.5 ps (44.9 ps at 897.1 ps), while the mean arrival of each partition
-  lies within 22.5 ps of the top's. The port registers inside each level's
-  tree are not balanced against each other.
-- Sign-off times the partitions through their Liberty views, so the top's
-  slacks rest on an abstract. Flat timing reads hold on paths from the
-  slices' output registers 12.7 ps (FF) and 23.3 ps (SS) worse than the
-  views; the top's ECO stage keeps that margin on those paths.
-- SRAM timing rests on the typical-only model of the kit and SRAM power on
-  the 1.5 mW figure. SRAM slacks, the power of ``fec_slice`` and ``fec_top``
+  SPEF) misses setup at SS on the crossbar mask bits into ``u_slice0``. The
+  worst slack is -36.1 ps at 929.8 ps (4 endpoints, ``xb_mask[52]``) and
+  -49.2 ps at 897.1 ps (9 endpoints, ``xb_mask[95]``), where sign-off
+  through the slice's view meets all of them. Hold is met flat at SS and FF
+  in both revisions, and so is setup at FF and in shift.
+- The skew of register pairs across a partition boundary is held to 5% of
+  the period (46.5 ps, or 44.9 ps at 897.1 ps). It reaches -55.6 ps at FF
+  in both revisions, from ``u_slice2/stat_ones[0]`` into ``u_stat``, and
+  +46.2 ps at SS at 897.1 ps. The base revision meets it at SS. The mean
+  clock arrival of each partition lies within 24.9 ps of the top's.
+
+The following was not run or rests on estimates:
+
+- ASAP7 has no LVS deck. The sign-off command holds each cell's layout to
+  its library's and traces the metal and vias of the GDS to every pin,
+  supplies included, but extracts no device. Its DRC, which runs the
+  flow's KLayout deck, checked 292 of the 1,457 windows of the top.
+- The SRAM model of the kit is typical-only, and SRAM power rests on the
+  1.5 mW figure. The SRAM slacks, the power of ``fec_slice`` and ``fec_top``
   and their IR drops are therefore estimates.
 - The four-state simulation ran on the RTL only.
-- The post-route pass of T16e4 was completed by hand after its second
-  session, whose fault the committed script no longer has (record *Eighth
-  routing pass*). A run of the corrected script gave the same layout (DEF byte for byte).
-- No clean build has been run from the commit that these figures come
-  from, and release 1.0 is not declared.
+- Every configuration was run again with ``--release`` on the C5 build,
+  each to its end, and every one passed. The top's DRC group took
+  67 minutes, nearly the whole of its run (run record *Eleventh routing
+  pass*).
+
+Next release
+------------
+
+The partitions' views after release 1.0 are written at an edge of 200 ps on
+every data input in the slow and typical views, and carry that edge as the
+pin's ``max_transition``, so that the top's repair and sign-off hold it. The
+fast view takes the fastest edge that the top gave each port group at FF,
+since its arcs judge hold. There is still no driving cell.
+
+The views still leave out the OCV derate of the partitions' own clock and
+data paths, since ``write_timing_model`` takes none. ``make view-gap``
+compares every partition pin through the views with flat timing and fails
+where a view reads setup at SS more than 25 ps better or hold at FF more
+than 15 ps better. A team that times the block through the views should
+keep those margins on boundary paths, or time the block flat. The plan's
+section "Port budgets" gives the figures behind them.

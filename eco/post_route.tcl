@@ -28,7 +28,8 @@ foreach path [list $database $spef $::env(RESULTS_DIR)/5_route.sdc] {
 foreach name {RCX_RULES FILL_CELLS DONT_USE_CELLS CELL_PAD_IN_SITES_DETAIL_PLACEMENT MAX_REPAIR_ANTENNAS_ITER_DRT
               ECO_POST_CLOCK_SLEW ECO_POST_SLEW_MARGIN ECO_POST_SETUP_MARGIN ECO_POST_HOLD_MARGIN
               ECO_POST_PARTITION_HOLD_MARGIN_FAST ECO_POST_PARTITION_HOLD_MARGIN_SLOW TYPICAL_LIB_FILES
-              ECO_POST_BOUNDARY_SKEW ECO_POST_CLOCK_EDGE FEC_SLICE_VIEWS FEC_OUTER_VIEWS} {
+              ECO_POST_BOUNDARY_SKEW ECO_POST_BOUNDARY_EARLY ECO_POST_EARLY_SETUP_ROOM ECO_POST_CLOCK_EDGE
+              FEC_SLICE_VIEWS FEC_OUTER_VIEWS} {
     if {![env_var_exists_and_non_empty $name]} {
         utl::error FLW 1061 "Post-route ECO needs $name."
     }
@@ -382,13 +383,21 @@ if {$post_round eq "a"} {
     # registers takes its input from the net ahead of its driver, which saves
     # the driver's stage, where no boundary register behind it ends up more
     # than ECO_POST_BOUNDARY_SKEW ps early.
+    # Both corners are judged, each against the partitions' port latencies of
+    # its own corner (flow/port_latency.tcl, one session a corner). C5 judged
+    # slow only: it sized the leaf buffer ahead of the statistics counters for
+    # registers that were late at slow, and those counters then read 55.6 ps
+    # early at fast against u_slice2's statistics registers in flat timing.
+    # A register that stands more than ECO_POST_BOUNDARY_SKEW ps early at
+    # either corner gets clock delay buffers in front of it, last.
     source /opt/signoff/sdc.tcl
-    proc post_arrival {pin} {
+    set post_corners {slow fast}
+    proc post_arrival {pin {corner slow}} {
         set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-        if {![dict exists $times clk slow]} {
+        if {![dict exists $times clk $corner]} {
             return ""
         }
-        return [sta::time_sta_ui [dict get $times clk slow]]
+        return [sta::time_sta_ui [dict get $times clk $corner]]
     }
     set partition_clocks [dict create]
     foreach inst [$block getInsts] {
@@ -396,35 +405,38 @@ if {$post_round eq "a"} {
         if {![$master isBlock]} continue
         set level [$master getName]
         set views $::env([dict get {fec_slice FEC_SLICE_VIEWS fec_outer FEC_OUTER_VIEWS} $level])
-        if {![dict exists $partition_clocks $level]} {
-            set in [open $views/${level}_slow.latency]
+        foreach corner $post_corners {
+            if {[dict exists $partition_clocks $level $corner]} continue
+            set in [open $views/${level}_$corner.latency]
             set words [split [string trim [read $in]]]
             close $in
             if {[llength $words] != 2 || ![string is double -strict [lindex $words 1]]} {
-                utl::error FLW 1100 "Cannot read $views/${level}_slow.latency."
+                utl::error FLW 1100 "Cannot read $views/${level}_$corner.latency."
             }
             set ports [dict create]
-            set in [open $views/${level}_slow.ports]
+            set in [open $views/${level}_$corner.ports]
             foreach line [split [string trim [read $in]] \n] {
                 if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
-                    utl::error FLW 1109 "Cannot read the line '$line' of $views/${level}_slow.ports."
+                    utl::error FLW 1109 "Cannot read the line '$line' of $views/${level}_$corner.ports."
                 }
                 dict set ports {*}$line
             }
             close $in
-            dict set partition_clocks $level [list [lindex $words 1] $ports]
+            dict set partition_clocks $level $corner [list [lindex $words 1] $ports]
         }
-        set arrival [post_arrival [get_pins [$inst getName]/clk]]
-        if {$arrival eq ""} {
-            utl::error FLW 1101 "No slow arrival of clk at [$inst getName]/clk."
+        foreach corner $post_corners {
+            set arrival [post_arrival [get_pins [$inst getName]/clk] $corner]
+            if {$arrival eq ""} {
+                utl::error FLW 1101 "No $corner arrival of clk at [$inst getName]/clk."
+            }
+            dict set partition_arrivals [$inst getName] $corner $arrival
         }
-        dict set partition_arrivals [$inst getName] $arrival
     }
 
-    # Each boundary register with the mean arrivals of the partitions that it
-    # talks to. The top's paths between a partition pin and its registers are
-    # wire, repeaters and inverters, so they are traced through single-input
-    # cells.
+    # Each boundary register with the arrivals, at each corner, of the
+    # partition registers that it talks to. The top's paths between a
+    # partition pin and its registers are wire, repeaters and inverters, so
+    # they are traced through single-input cells.
     proc post_register_ends {iterm forward} {
         set found {}
         set net [$iterm getNet]
@@ -450,20 +462,49 @@ if {$post_round eq "a"} {
         return $found
     }
     set boundary [dict create]
-    dict for {instance arrival} $partition_arrivals {
+    dict for {instance corner_arrivals} $partition_arrivals {
         set inst [$block findInst $instance]
-        lassign [dict get $partition_clocks [[$inst getMaster] getName]] mean ports
+        set level [[$inst getMaster] getName]
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND}} continue
             set port [[$iterm getMTerm] getName]
             if {$port in {clk scan_en} || [string match scan_* $port]} continue
-            set latency [expr {[dict exists $ports $port] ? [dict get $ports $port] : $mean}]
-            foreach reg [post_register_ends $iterm [$iterm isOutputSignal]] {
-                dict lappend boundary $reg [expr {$arrival + $latency}]
+            set regs [post_register_ends $iterm [$iterm isOutputSignal]]
+            foreach corner $post_corners {
+                lassign [dict get $partition_clocks $level $corner] mean ports
+                set latency [expr {[dict exists $ports $port] ? [dict get $ports $port] : $mean}]
+                set partner [expr {[dict get $corner_arrivals $corner] + $latency}]
+                foreach reg $regs {
+                    dict update boundary $reg entry {
+                        dict lappend entry $corner $partner
+                    }
+                }
             }
         }
     }
     utl::info FLW 1108 "[dict size $boundary] registers of the top talk to partition pins."
+
+    # The earliest and latest offset of a register against its partners, at
+    # each corner: {corner {earliest latest}}.
+    proc post_offsets {reg partners corners} {
+        set found {}
+        foreach corner $corners {
+            set arrival [post_arrival [get_pins $reg/CLK] $corner]
+            if {$arrival eq ""} {
+                return ""
+            }
+            set times [dict get $partners $corner]
+            dict set found $corner [list [expr {$arrival - [tcl::mathfunc::max {*}$times]}] \
+                                        [expr {$arrival - [tcl::mathfunc::min {*}$times]}]]
+        }
+        return $found
+    }
+    proc post_worst_late {offsets} {
+        return [tcl::mathfunc::max {*}[lmap {corner pair} $offsets {lindex $pair 1}]]
+    }
+    proc post_worst_early {offsets} {
+        return [tcl::mathfunc::min {*}[lmap {corner pair} $offsets {lindex $pair 0}]]
+    }
 
     proc post_clock_buffers {inst_name} {
         set block [ord::get_db_block]
@@ -498,6 +539,7 @@ if {$post_round eq "a"} {
     dict for {reg partners} $boundary {
         dict set paths $reg [post_clock_buffers $reg]
     }
+    set skew_limit $::env(ECO_POST_BOUNDARY_SKEW)
     set edge_resized 0
     set sized [dict create]
     for {set step 1} {$step <= 3} {incr step} {
@@ -506,15 +548,13 @@ if {$post_round eq "a"} {
         set late {}
         set early_below [dict create]
         dict for {reg partners} $boundary {
-            set arrival [post_arrival [get_pins $reg/CLK]]
-            if {$arrival eq ""} continue
-            set latest [expr {$arrival - [tcl::mathfunc::min {*}$partners]}]
-            set earliest [expr {$arrival - [tcl::mathfunc::max {*}$partners]}]
-            dict set offsets $reg [list $earliest $latest]
-            if {$latest > $::env(ECO_POST_BOUNDARY_SKEW)} {
+            set found [post_offsets $reg $partners $post_corners]
+            if {$found eq ""} continue
+            dict set offsets $reg $found
+            if {[post_worst_late $found] > $skew_limit} {
                 lappend late $reg
             }
-            if {$earliest < -$::env(ECO_POST_BOUNDARY_SKEW) + 15.0} {
+            if {[post_worst_early $found] < -$skew_limit + 15.0} {
                 foreach buffer [dict get $paths $reg] {
                     dict set early_below $buffer $reg
                 }
@@ -524,7 +564,7 @@ if {$post_round eq "a"} {
         set worst_reg ""
         set worst_offset -1e9
         foreach reg $late {
-            set offset [lindex [dict get $offsets $reg] 1]
+            set offset [post_worst_late [dict get $offsets $reg]]
             if {$offset > $worst_offset} {
                 set worst_reg $reg
                 set worst_offset $offset
@@ -549,8 +589,8 @@ if {$post_round eq "a"} {
         if {$worst_reg ne ""} {
             utl::info FLW 1103 [format "Latest boundary register %s, %.1f ps after the partition register that it talks to." $worst_reg $worst_offset]
         }
-        utl::info FLW 1104 [format "Clock edges, step %d: %d boundary registers over %s ps late, %d clock buffers to size." \
-            $step [llength $late] $::env(ECO_POST_BOUNDARY_SKEW) [dict size $chosen]]
+        utl::info FLW 1104 [format "Clock edges, step %d: %d boundary registers over %s ps late at slow or fast, %d clock buffers to size." \
+            $step [llength $late] $skew_limit [dict size $chosen]]
         if {![dict size $chosen]} break
         dict for {buffer regs} $chosen {
             set inst [$block findInst $buffer]
@@ -572,39 +612,48 @@ if {$post_round eq "a"} {
     sta::worst_slack_cmd max
     set below [dict create]
     set late [dict create]
+    set drivers [dict create]
     dict for {reg partners} $boundary {
-        set arrival [post_arrival [get_pins $reg/CLK]]
-        if {$arrival eq ""} continue
-        set earliest [expr {$arrival - [tcl::mathfunc::max {*}$partners]}]
-        set latest [expr {$arrival - [tcl::mathfunc::min {*}$partners]}]
-        if {$latest > $::env(ECO_POST_BOUNDARY_SKEW)} {
-            dict set late $reg $latest
+        set found [post_offsets $reg $partners $post_corners]
+        if {$found eq ""} continue
+        if {[post_worst_late $found] > $skew_limit} {
+            dict set late $reg [post_worst_late $found]
         }
         set buffers [dict get $paths $reg]
         foreach buffer [lrange $buffers 0 end-2] driver [lrange $buffers 1 end-1] {
-            dict lappend below $buffer [list $earliest $latest $reg]
+            dict lappend below $buffer [list $found $reg]
             dict set drivers $buffer $driver
         }
     }
     while {[dict size $late]} {
         set best ""
         set best_count 0
-        dict for {buffer offsets} $below {
+        dict for {buffer items} $below {
             set count 0
-            foreach item $offsets {
-                if {[dict exists $late [lindex $item 2]]} {
+            foreach item $items {
+                if {[dict exists $late [lindex $item 1]]} {
                     incr count
                 }
             }
             if {$count <= $best_count} continue
             set driver [dict get $drivers $buffer]
-            set stage [expr {[post_arrival [get_pins $buffer/A]] - [post_arrival [get_pins $driver/A]]}]
-            set earliest [tcl::mathfunc::min {*}[lmap item $offsets {lindex $item 0}]]
-            if {$earliest - $stage < -$::env(ECO_POST_BOUNDARY_SKEW)} continue
+            # The driver's stage at each corner, and the earliest register
+            # behind the buffer once that stage is gone.
+            set fits 1
+            foreach corner $post_corners {
+                set stage [expr {[post_arrival [get_pins $buffer/A] $corner] - [post_arrival [get_pins $driver/A] $corner]}]
+                dict set stages $corner $stage
+                set earliest [tcl::mathfunc::min {*}[lmap item $items {lindex [dict get [lindex $item 0] $corner] 0}]]
+                if {$earliest - $stage < -$skew_limit} {
+                    set fits 0
+                }
+            }
+            if {!$fits} continue
             set best $buffer
             set best_count $count
-            set best_stage $stage
-            set best_range [list $earliest [tcl::mathfunc::max {*}[lmap item $offsets {lindex $item 1}]]]
+            set best_stage [dict get $stages slow]
+            set best_range [list [tcl::mathfunc::min {*}[lmap item $items {post_worst_early [lindex $item 0]}]] \
+                                 [tcl::mathfunc::max {*}[lmap item $items {post_worst_late [lindex $item 0]}]]]
         }
         if {$best eq ""} {
             utl::warn FLW 1110 "[dict size $late] boundary registers stay late: no clock buffer ahead of them can skip its driver's stage without making another early."
@@ -617,14 +666,78 @@ if {$post_round eq "a"} {
         $input disconnect
         $input connect $net
         lappend reconnected [list $best $from [$net getName]]
-        utl::info FLW 1111 [format "Clock buffer %s moved from %s to %s, ahead of %s, about %.1f ps earlier for %d boundary registers behind it, %.1f to %.1f ps late, %d of them over %s ps." \
-            $best $from [$net getName] $driver $best_stage [llength [dict get $below $best]] {*}$best_range $best_count $::env(ECO_POST_BOUNDARY_SKEW)]
+        utl::info FLW 1111 [format "Clock buffer %s moved from %s to %s, ahead of %s, about %.1f ps earlier at slow for %d boundary registers behind it, %.1f to %.1f ps late, %d of them over %s ps." \
+            $best $from [$net getName] $driver $best_stage [llength [dict get $below $best]] {*}$best_range $best_count $skew_limit]
         foreach item [dict get $below $best] {
-            dict unset late [lindex $item 2]
+            dict unset late [lindex $item 1]
         }
         dict unset below $best
     }
     utl::info FLW 1112 "[llength $reconnected] clock buffers moved ahead of their drivers."
+
+    # EARLY BOUNDARY REGISTERS
+    # A register more than ECO_POST_BOUNDARY_EARLY ps early at either corner
+    # gets BUFx4 clock buffers in front of its clock pin, shared by the early
+    # registers of one leaf net that need the same count, as many as bring it
+    # within the limit at both corners while it stays within
+    # ECO_POST_BOUNDARY_SKEW on the late side. A BUFx4 stage on a short net
+    # takes about 25 ps at slow and 12 ps at fast (the top's AXI balance
+    # chain). The later launch costs setup on the register's own paths, so a
+    # register whose output has less than the delay plus
+    # ECO_POST_EARLY_SETUP_ROOM ps of setup slack is left as it is: the
+    # crossbar's mask registers, whose paths into u_slice0 are the top's
+    # worst, stood 34 ps early on the clean build of release 1.0.
+    sta::worst_slack_cmd max
+    set early_limit $::env(ECO_POST_BOUNDARY_EARLY)
+    set setup_room $::env(ECO_POST_EARLY_SETUP_ROOM)
+    set stage_estimate [dict create slow 25.0 fast 12.0]
+    set delay_groups [dict create]
+    set early_left 0
+    dict for {reg partners} $boundary {
+        set found [post_offsets $reg $partners $post_corners]
+        if {$found eq ""} continue
+        if {[post_worst_early $found] >= -$early_limit} continue
+        set count 0
+        for {set try 1} {$try <= 3} {incr try} {
+            set early_ok 1
+            set late_ok 1
+            foreach corner $post_corners {
+                lassign [dict get $found $corner] earliest latest
+                set shift [expr {$try * [dict get $stage_estimate $corner]}]
+                if {$earliest + $shift < -$early_limit} { set early_ok 0 }
+                if {$latest + $shift > $skew_limit} { set late_ok 0 }
+            }
+            if {!$late_ok} break
+            set count $try
+            if {$early_ok} break
+        }
+        set output [get_pins -of_objects [get_cells $reg] -filter "direction==output"]
+        set setup [get_property $output slack_max]
+        set needed [expr {$count * [dict get $stage_estimate slow] + $setup_room}]
+        if {$count == 0 || $setup < $needed} {
+            utl::warn FLW 1120 [format "Boundary register %s stands %.1f ps early and is left: %s." \
+                $reg [post_worst_early $found] [expr {$count == 0 ? "a clock delay stage would make it late" : \
+                [format "%.1f ps of setup slack at its output, under %.1f" $setup $needed]}]]
+            incr early_left
+            continue
+        }
+        set net [[[$block findInst $reg] findITerm CLK] getNet]
+        dict lappend delay_groups [list [$net getName] $count] $reg
+        utl::info FLW 1121 [format "Boundary register %s stands %.1f ps early (slow %.1f, fast %.1f): %d clock delay stages." \
+            $reg [post_worst_early $found] [lindex [dict get $found slow] 0] [lindex [dict get $found fast] 0] $count]
+    }
+    set delay_buffers 0
+    dict for {key regs} $delay_groups {
+        lassign $key net_name count
+        set pins [lmap reg $regs {get_pins $reg/CLK}]
+        for {set stage 0} {$stage < $count} {incr stage} {
+            set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+                -buffer_name eco_clkdelay_ -net_name eco_clkdelay_net_]
+            set pins [list [get_pins [get_full_name $buffer]/A]]
+            incr delay_buffers
+        }
+    }
+    utl::info FLW 1122 "$delay_buffers clock delay buffers put in front of [llength [concat {*}[dict values $delay_groups]]] early boundary registers, $early_left early registers left."
 
     # CLOCK WIRES
     # The specification's clock slew limit is judged at TT, where clock slew

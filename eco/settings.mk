@@ -45,6 +45,13 @@ ECO_SETTINGS_fec_top = ECO_CLOCK_SLEW=60 ECO_SETUP_MARGIN=30
 #   sized up for late boundary registers. The tree's own BUFx12 stages run
 #   at 17 to 30 ps, and the BUFx8 ahead of the late registers of T16e4 at
 #   67 ps.
+# - ECO_POST_BOUNDARY_EARLY: a top register more than 46 ps early at either
+#   corner against the partition registers that it talks to gets clock delay
+#   buffers, since flat skew across a boundary must stay within 46.5 ps. On
+#   the clean build of release 1.0 the statistics counters stood 55.6 ps
+#   early at FF in flat timing, and this pass read them 55 to 59 ps early.
+# - ECO_POST_EARLY_SETUP_ROOM: only where the register's output keeps 30 ps of
+#   setup slack over the delay.
 ECO_POST_fec_top = ECO_POST_CLOCK_SLEW=55 ECO_POST_SLEW_MARGIN=15 ECO_POST_SETUP_MARGIN=15 \
 	ECO_POST_HOLD_MARGIN=3 ECO_POST_PARTITION_HOLD_MARGIN_FAST=15 ECO_POST_PARTITION_HOLD_MARGIN_SLOW=26 \
-	ECO_POST_BOUNDARY_SKEW=30 ECO_POST_CLOCK_EDGE=40
+	ECO_POST_BOUNDARY_SKEW=30 ECO_POST_BOUNDARY_EARLY=46 ECO_POST_EARLY_SETUP_ROOM=30 ECO_POST_CLOCK_EDGE=40

@@ -1,5 +1,14 @@
 set name $::env(DESIGN_NAME)
-foreach lib $::env(SLOW_LIB_FILES) {
+# PORT_CORNER (slow or fast) picks the corner; each corner gets a session of
+# its own, since a session with both would mix their clock arrivals.
+set corner slow
+if {[info exists ::env(PORT_CORNER)] && $::env(PORT_CORNER) ne ""} {
+    set corner $::env(PORT_CORNER)
+}
+if {$corner ni {slow fast}} {
+    utl::error FLW 1093 "PORT_CORNER must be slow or fast, not $corner."
+}
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
@@ -36,10 +45,10 @@ proc port_registers {net forward} {
 }
 
 # LATENCY PER PORT
-# The mean clock arrival of each port's registers at the slow corner, with an
+# The mean clock arrival of each port's registers at the corner, with an
 # ideal edge at clk, as the view's mean latency is measured. The top's ECO
 # lines its own boundary registers up with these.
-set out [open $::env(RESULTS_DIR)/${name}_slow.ports w]
+set out [open $::env(RESULTS_DIR)/${name}_$corner.ports w]
 set ports 0
 set unregistered 0
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getBTerms]] {
@@ -51,8 +60,8 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
     foreach inst [port_registers $net [expr {[$bterm getIoType] eq "INPUT"}]] {
         set pin [get_pins [$inst getName]/CLK]
         set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-        if {![dict exists $arrival clk]} {
-            utl::error FLW 1090 "No clk arrival at [$inst getName]/CLK."
+        if {![dict exists $arrival clk] || [dict size [dict get $arrival clk]] != 1} {
+            utl::error FLW 1090 "No clk arrival at one corner at [$inst getName]/CLK."
         }
         lappend times [sta::time_sta_ui [lindex [dict get $arrival clk] 1]]
     }
@@ -66,4 +75,4 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
     incr ports
 }
 close $out
-utl::info FLW 1092 "Clock latency of the registers at $ports ports of $name written, $unregistered ports without a register behind buffers left out."
+utl::info FLW 1092 "Clock latency at the $corner corner of the registers at $ports ports of $name written, $unregistered ports without a register behind buffers left out."

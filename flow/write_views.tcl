@@ -26,7 +26,72 @@ if {$stage eq "6_final"} {
     estimate_parasitics -placement
     set_clock_latency -source 0 [all_clocks]
 }
-write_timing_model -library_name ${name}_$corner -cell_name $name $::env(RESULTS_DIR)/${name}_$corner.lib
+# INPUT EDGES
+# Without a driving cell every input would be timed from an ideal edge, and
+# the arcs of a view so written read the top's slow edges up to 74 ps better
+# than flat timing (the plan's "Port budgets"). Each data input gets its
+# edge from the level's budget table: the limit that the view also sets on
+# the pin (200 ps) in the slow and typical views, and the fastest edge that
+# the top gave it at FF in the fast view, whose arcs judge hold. The driving
+# cell stays out, since write_timing_model would count it into every arc on
+# top of the top's own driver.
+set budget_file [file dirname $::env(FEC_SDC)]/$name.budget.tcl
+if {[file exists $budget_file]} {
+    source $budget_file
+    set edged 0
+    foreach port [get_ports -quiet *] {
+        set port_name [get_name $port]
+        if {[get_property $port direction] ne "input" || $port_name in {clk scan_en} || [string match scan_* $port_name]} continue
+        regsub {\[\d+\]$} $port_name {} group
+        if {![dict exists $port_budget $group]} {
+            utl::error FLW 944 "$budget_file has no budget for the input group $group."
+        }
+        lassign [dict get $port_budget $group] max_delay min_delay edge_slow edge_fast
+        set_input_transition [expr {$corner eq "fast" ? $edge_fast : $edge_slow}] $port
+        incr edged
+    }
+    utl::info FLW 945 "Input edges of $edged ports set from $budget_file for the $corner view."
+} elseif {$name ne "fec_top"} {
+    utl::error FLW 946 "No budget table $budget_file for the partition $name."
+}
+
+set view_file $::env(RESULTS_DIR)/${name}_$corner.lib
+write_timing_model -library_name ${name}_$corner -cell_name $name $view_file
+
+# EDGE LIMITS
+# The arcs hold only for edges up to the one that they were written at, so
+# each data input of the view carries that edge as its max_transition, which
+# the top's repair and sign-off then keep.
+if {[info exists port_budget]} {
+    set in [open $view_file]
+    set lines [split [read $in] \n]
+    close $in
+    set limited 0
+    set out_lines {}
+    set pending ""
+    foreach line $lines {
+        lappend out_lines $line
+        if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin_name]} {
+            set pending $pin_name
+            continue
+        }
+        if {$pending ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
+            regsub {\[\d+\]$} $pending {} group
+            if {[dict exists $port_budget $group]} {
+                lappend out_lines "${indent}max_transition : [lindex [dict get $port_budget $group] 2];"
+                incr limited
+            }
+        }
+        set pending ""
+    }
+    set out [open $view_file w]
+    puts -nonewline $out [join $out_lines \n]
+    close $out
+    if {$limited != $edged} {
+        utl::error FLW 948 "$view_file: an edge limit on $limited input pins, but $edged inputs have an edge."
+    }
+    utl::info FLW 949 "Edge limit on $limited input pins of $view_file."
+}
 
 # CLOCK LATENCY
 # The mean insertion delay of the registers, which the top uses to line its

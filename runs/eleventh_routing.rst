@@ -1,0 +1,148 @@
+Eleventh routing pass
+=====================
+
+This pass starts from the clean build C5 of release 1.0, kept on the build
+machine, and works on the two own checks that release 1.0 left open: flat
+setup on the mask paths into ``u_slice0`` and the skew of register pairs
+across a partition boundary. The top is then rebuilt on views written with
+the top's edges (T17).
+
+Release runs of 1.0
+-------------------
+
+Both top configurations were run with ``--release`` on the C5 build, each
+to its end. With them every configuration of release 1.0 has a release
+verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict with ``--release``
+     - groups passed, not applicable
+     - DRC group
+   * - ``fec_outer``
+     - SIGNOFF PASS
+     - 28, 6
+     - 1,007 s
+   * - ``fec_outer_eco``
+     - SIGNOFF PASS
+     - 29, 5
+     - 1,166 s
+   * - ``fec_slice``
+     - SIGNOFF PASS
+     - 29, 5
+     - 1,758 s
+   * - ``fec_slice_eco``
+     - SIGNOFF PASS
+     - 30, 4
+     - 1,790 s
+   * - ``fec_top``
+     - SIGNOFF PASS
+     - 30, 4
+     - 4,014 s
+   * - ``fec_top_eco``
+     - SIGNOFF PASS
+     - 31, 3
+     - 5,179 s
+
+The ``fec_top`` run took 67 minutes, nearly all of it in the DRC group, with
+the partitions' sign-off runs of T17 beside it on the same machine.
+
+Boundary figures of release 1.0
+-------------------------------
+
+``flow/boundary_budget.tcl`` times the flat design of C5 and writes, for each
+of the 2,173 partition pins, the latest arrival at SS counted from the
+partition registers' mean early clock arrival, the earliest arrival at FF
+counted from their mean late arrival, the edge and the worst setup and hold
+slack through the pin. ``flow/view_timing.tcl`` times the same top through
+the partitions' views. ``tools/view_gap.py`` sets the two side by side::
+
+    setup at the slow corner: 2169 pins, 4 untimed on both sides, 1183 over the tolerance
+      worst gap +73.7 ps, best -9.6 ps (view minus flat)
+    hold at the fast corner: 2169 pins, 4 untimed on both sides, 0 over the tolerance
+      worst gap +13.3 ps, best -63.2 ps (view minus flat)
+    FAIL setup: 1183 pins read better through the views than flat by more than 25.0 ps, worst u_slice3/wr_data[0] by +73.7 ps
+
+The check fails on release 1.0, as it should. The setup gap grows with the
+edge at the pin: 22.9 ps on average for edges under 50 ps, 50.1 ps for
+100 to 150 ps and 65.6 ps over 200 ps. The part that does not depend on the
+edge is the OCV derate. ``write_timing_model`` takes none (a slice view
+written with the SDC's derates and one written after
+``unset_timing_derate`` differ only in the library name), so the view
+leaves out 5% of the slice's internal clock latency (260 ps at SS) and
+input path on each side.
+
+The worst flat path shows the rest::
+
+    u_crossbar.xb_mask[52]$_SDFF_PP0_/QN     818.0   (launch clock 728.7)
+    place5005/Y (BUFx4f_ASAP7_75t_SL)       1305.5   31.0 fF, 69.8 ps edge
+    u_slice0/xb_mask[52] (pin)              1362.7   179.6 ps edge
+    u_slice0/hold6476/Y (BUFx2_ASAP7_75t_R) 1430.7   first cell inside, a hold buffer
+    u_slice0/input237/Y                     1521.1   after three hold buffers
+    u_slice0/xb_mask_in[52]$_DFF_P_/D       1578.0   after two more
+    capture clock 1587.2, reconvergence credit 0.0, setup slack -36.1 ps
+
+The top's lane drives the last 31 fF with a BUFx4f, and the first cell that
+the edge meets is a BUFx2 hold buffer. Through the view the same path read
++27.2 ps, so the top's repair never saw it.
+
+The worst path through every slice's pins, in both directions and at both
+corners, has a reconvergence credit of 0.0 ps (``func.slow.boundary`` and
+``func.fast.boundary`` of the flat timing check). Launch and capture share
+only the clock port: the top's tree hangs behind its delay chain at the port,
+the slices behind their own trunk.
+
+The inputs' hold cells were counted by ``flow/port_cells.tcl`` on C5's
+slice: 1,255 hold cells behind 300 data inputs, 574 on ``xb_mask`` and 552
+on ``wr_data`` (4.5 and 4.3 a bit); the outer has 407. The earliest arrival
+at FF lies between -32.6 and +15.1 ps on every slice group, so a minimum
+input delay from the top's figures would remove none of them. The plan's
+section "Port budgets" gives the table and what follows from it;
+``tools/port_budget.py`` writes the budget tables
+(``constraints/fec_slice.budget.tcl``, ``fec_outer.budget.tcl``) from these
+figures.
+
+The FF skew pair
+----------------
+
+The post-route pass of C5 judged boundary registers at SS only. Run again on
+C5's first-pass database with latencies at both corners (a copy of the pass
+that stops after the boundary step), it reads the statistics counters
+``u_stat.ones`` and ``zeros`` 49 to 59 ps early at both corners against the
+slices' statistics registers, and ``clkbuf_5_13__f_clk_regs``, which C5 sized
+from BUFx8 to BUFx12f, drives both them and the late tx framer registers
+that it was sized for. Sizing that leaf made the counters earlier still,
+which is how FF went from -54.5 to -55.6 ps.
+
+The pass now reads both corners' port latencies (``flow/port_latency.tcl``
+writes ``fec_slice_fast.ports`` and ``fec_outer_fast.ports`` in sessions of
+their own), sizes no leaf ahead of a register early at either corner, and
+puts BUFx4 clock delay stages in front of registers more than 46 ps early
+where their outputs keep 30 ps of setup slack over the delay. On C5's
+first-pass database that gave 46 delay buffers in front of 197 registers,
+``u_stat.ones[8]`` two stages, and no early register left; setup stayed at
++0.51 ps and hold at FF fell from -3.37 to -14.34 ps, for round b to mend.
+A first version with the 30 ps limit of the late side put 189 buffers in
+front of 686 registers, among them the crossbar's mask registers, whose
+later launch would cost the mask paths their setup; the setup guard keeps
+those out.
+
+Shared trunk (T17a)
+-------------------
+
+T17a hung the top's tree from the slice root's output, so that the port,
+the trunk and the root (about 200 ps at SS) would be common to both sides of
+every boundary path. The tree step's report::
+
+    [INFO FLW-0947] 1 loads of the top's tree moved from the clock port to the slice root's output.
+    [INFO FLW-0958] Slice branch delayed by 2 stages of 36.5 ps: slices 64.3 ps from the top's mean before, -8.6 ps after.
+    [INFO FLW-0959] slow u_slice0: pin 456.1 ps, registers about 716.2 ps, top mean 707.1 ps.
+    [INFO FLW-0959] fast u_slice0: pin 270.1 ps, registers about 427.3 ps, top mean 472.0 ps.
+
+Lined up at SS, the top stood 45 ps after the slices at FF, against 4 ps on
+C5, whose chain of BUFx4 stages sits on the top's side. The top's tree is
+mostly wire and the slice branch mostly cells, so the two scale differently
+between corners. The run was stopped during global routing and the tree
+step put back as it was.
