@@ -72,10 +72,11 @@ if {$mode eq "func" && ![info exists ::env(FEC_FLOW_SCAN)]} {
 }
 
 # SLEW LIMIT
-# The partitions' timing views give their input pins no slew limit, so the
-# flow's repair left a 400 um net into u_slice3/wr_data[68] unbuffered, with a
+# Timing views without a slew limit on their input pins let the flow's
+# repair leave a 400 um net into u_slice3/wr_data[68] unbuffered, with a
 # 1.6 ns edge at the pin (run T6 after global routing). The cells' own limit
-# of 320 ps is set here for every pin of the top.
+# of 320 ps is set here for every pin of the top. The partitions' views limit
+# their data inputs to 200 ps.
 set_max_transition 320.0 [current_design]
 
 # PORT ENVIRONMENT

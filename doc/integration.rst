@@ -489,11 +489,13 @@ The following was not run or rests on estimates:
 Next release
 ------------
 
-The partitions' views after release 1.0 are written at an edge of 200 ps on
-every data input in the slow and typical views, and carry that edge as the
-pin's ``max_transition``, so that the top's repair and sign-off hold it. The
-fast view takes the fastest edge that the top gave each port group at FF,
-since its arcs judge hold. There is still no driving cell.
+The partitions' views after release 1.0 have their setup arcs written at an
+edge of 200 ps on every data input, and carry that edge as the pin's
+``max_transition``, so that the top's repair and sign-off hold it. Their hold
+arcs are written at the fastest edge that the top gave each port group at
+the view's corner (FF's for the typical view), since a slow edge is the best
+case for hold. There is still no driving cell, and the scan inputs are still
+timed from an ideal edge.
 
 The views still leave out the OCV derate of the partitions' own clock and
 data paths, since ``write_timing_model`` takes none. ``make view-gap``

@@ -29,68 +29,112 @@ if {$stage eq "6_final"} {
 # INPUT EDGES
 # Without a driving cell every input would be timed from an ideal edge, and
 # the arcs of a view so written read the top's slow edges up to 74 ps better
-# than flat timing (the plan's "Port budgets"). Each data input gets its
-# edge from the level's budget table: the limit that the view also sets on
-# the pin (200 ps) in the slow and typical views, and the fastest edge that
-# the top gave it at FF in the fast view, whose arcs judge hold. The driving
+# than flat timing (the plan's "Port budgets"). write_timing_model writes
+# each arc at one edge, and a slow edge is the worst case for setup but the
+# best one for hold. Each view is therefore written twice: once with every
+# data input at the edge limit of the level's budget table (200 ps), which
+# gives the setup arcs, and once with each input group at the fastest edge
+# that the top gave it at this corner (FF's for the typical view), which
+# gives the hold arcs. The limit also goes on each pin as its
+# max_transition, so that the top's repair and sign-off keep it. The driving
 # cell stays out, since write_timing_model would count it into every arc on
 # top of the top's own driver.
+set view_file $::env(RESULTS_DIR)/${name}_$corner.lib
 set budget_file [file dirname $::env(FEC_SDC)]/$name.budget.tcl
-if {[file exists $budget_file]} {
-    source $budget_file
-    set edged 0
+proc view_inputs {} {
+    set found {}
     foreach port [get_ports -quiet *] {
         set port_name [get_name $port]
         if {[get_property $port direction] ne "input" || $port_name in {clk scan_en} || [string match scan_* $port_name]} continue
-        regsub {\[\d+\]$} $port_name {} group
+        lappend found $port
+    }
+    return $found
+}
+proc view_edges {budget_file port_budget column} {
+    set edged 0
+    foreach port [view_inputs] {
+        regsub {\[\d+\]$} [get_name $port] {} group
         if {![dict exists $port_budget $group]} {
             utl::error FLW 944 "$budget_file has no budget for the input group $group."
         }
-        lassign [dict get $port_budget $group] max_delay min_delay edge_slow edge_fast
-        set_input_transition [expr {$corner eq "fast" ? $edge_fast : $edge_slow}] $port
+        set_input_transition [lindex [dict get $port_budget $group] $column] $port
         incr edged
     }
-    utl::info FLW 945 "Input edges of $edged ports set from $budget_file for the $corner view."
-} elseif {$name ne "fec_top"} {
-    utl::error FLW 946 "No budget table $budget_file for the partition $name."
+    return $edged
 }
-
-set view_file $::env(RESULTS_DIR)/${name}_$corner.lib
-write_timing_model -library_name ${name}_$corner -cell_name $name $view_file
-
-# EDGE LIMITS
-# The arcs hold only for edges up to the one that they were written at, so
-# each data input of the view carries that edge as its max_transition, which
-# the top's repair and sign-off then keep.
-if {[info exists port_budget]} {
-    set in [open $view_file]
+proc read_lines {file} {
+    set in [open $file]
     set lines [split [read $in] \n]
     close $in
+    return $lines
+}
+
+if {[file exists $budget_file]} {
+    source $budget_file
+    set edged [view_edges $budget_file $port_budget 2]
+    write_timing_model -library_name ${name}_$corner -cell_name $name $view_file
+    set hold_column [expr {$corner eq "slow" ? 3 : 4}]
+    view_edges $budget_file $port_budget $hold_column
+    write_timing_model -library_name ${name}_$corner -cell_name $name $view_file.hold
+    utl::info FLW 945 "Input edges of $edged ports set from $budget_file for the $corner view."
+
+    # MERGE
+    # The two files differ only in their numbers. Every line inside a hold
+    # group comes from the second, and each data input gets its limit.
+    set setup_lines [read_lines $view_file]
+    set hold_lines [read_lines $view_file.hold]
+    if {[llength $setup_lines] != [llength $hold_lines]} {
+        utl::error FLW 948 "The setup and hold writes of $view_file differ in length."
+    }
+    set merged {}
+    set pin_name ""
+    set depth 0
+    set timing_depth -1
+    set in_hold 0
     set limited 0
-    set out_lines {}
-    set pending ""
-    foreach line $lines {
-        lappend out_lines $line
-        if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin_name]} {
-            set pending $pin_name
-            continue
+    set held 0
+    foreach setup_line $setup_lines hold_line $hold_lines {
+        if {[regsub -all {[-0-9.eE]+} $setup_line #] ne [regsub -all {[-0-9.eE]+} $hold_line #]} {
+            utl::error FLW 1130 "The setup and hold writes of $view_file differ beyond their numbers: '$setup_line'."
         }
-        if {$pending ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
-            regsub {\[\d+\]$} $pending {} group
+        set line $setup_line
+        if {[regexp {^\s*timing\(\)\s*\{} $setup_line]} {
+            set timing_depth $depth
+        } elseif {$timing_depth >= 0 && [regexp {timing_type : (hold_rising|hold_falling);} $setup_line]} {
+            set in_hold 1
+            incr held
+        }
+        if {$in_hold} {
+            set line $hold_line
+        }
+        lappend merged $line
+        if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $setup_line -> pin_name]} {
+        } elseif {$pin_name ne "" && [regexp {^(\s*)direction : input;} $setup_line -> indent]} {
+            regsub {\[\d+\]$} $pin_name {} group
             if {[dict exists $port_budget $group]} {
-                lappend out_lines "${indent}max_transition : [lindex [dict get $port_budget $group] 2];"
+                lappend merged "${indent}max_transition : [lindex [dict get $port_budget $group] 2];"
                 incr limited
             }
+            set pin_name ""
         }
-        set pending ""
+        incr depth [expr {[regexp -all {\{} $setup_line] - [regexp -all {\}} $setup_line]}]
+        if {$timing_depth >= 0 && $depth <= $timing_depth} {
+            set timing_depth -1
+            set in_hold 0
+        }
     }
     set out [open $view_file w]
-    puts -nonewline $out [join $out_lines \n]
+    puts -nonewline $out [join $merged \n]
     close $out
+    file delete $view_file.hold
     if {$limited != $edged} {
-        utl::error FLW 948 "$view_file: an edge limit on $limited input pins, but $edged inputs have an edge."
+        utl::error FLW 1131 "$view_file: an edge limit on $limited input pins, but $edged inputs have an edge."
     }
-    utl::info FLW 949 "Edge limit on $limited input pins of $view_file."
+    utl::info FLW 949 "$view_file: $held hold arcs from the write at the fastest edges, an edge limit on $limited input pins."
+} elseif {$name ne "fec_top"} {
+    utl::error FLW 946 "No budget table $budget_file for the partition $name."
+} else {
+    write_timing_model -library_name ${name}_$corner -cell_name $name $view_file
 }
 
 # CLOCK LATENCY

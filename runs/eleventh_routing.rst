@@ -146,3 +146,97 @@ C5, whose chain of BUFx4 stages sits on the top's side. The top's tree is
 mostly wire and the slice branch mostly cells, so the two scale differently
 between corners. The run was stopped during global routing and the tree
 step put back as it was.
+
+Views with the top's edges (T17)
+--------------------------------
+
+T17 keeps C5's partitions, routed and signed off as before (``fec_slice``
++16.6 ps setup, +5.0 ps hold, ``fec_outer`` +98.5 ps and +3.5 ps, and both
+OTU3e2 revisions passing again on the kept databases), writes their views
+again and builds the top from synthesis on them. The views were written at
+the 200 ps edge limit on every data input, which the top's repair then
+held: 153 slew violations were mended at placement against C5's 125, and
+global routing ended with no overflow and setup at +16.6 ps through the
+views (C5: +10.5 ps, worst at ``u_slice0/xb_mask[37]``).
+
+.. figure:: img/fec_top_t17.png
+
+   T17 after detailed routing, before its ECO stage (``flow/layout_dump.tcl``
+   and ``flow/layout_image.py``): the partitions in grey, the top's cells
+   coloured by unit.
+
+Flat timing of T17 before the ECO stage, at SS in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - C5 (after its ECO stage)
+     - T17 before its ECO stage
+   * - worst flat setup through a partition pin
+     - -36.1 ps (``xb_mask[52]`` into ``u_slice0``)
+     - +57.1 ps (``u_slice3/wr_data[56]``)
+   * - worst view minus flat, setup, SS
+     - +73.7 ps
+     - +16.2 ps (``u_slice0/xb_mask[110]``)
+   * - worst flat setup of the top
+     - -36.1 ps
+     - -73.1 ps (``scan_in[4]`` into ``u_outer``'s scan head)
+   * - worst flat hold, SS
+     - +2.6 ps
+     - -27.6 ps (34 endpoints, ``u_crossbar.xb_sram[3]`` into ``u_slice1``)
+
+The mask and write-data lanes now meet flat timing with more than the
+plan's closure margin of 32.7 ps, and the views read them within 16.2 ps of
+flat. Two new misses showed where the method is still short:
+
+- ``scan_in[4]`` reaches ``u_outer``'s scan head through a BUFx3 on 25 fF,
+  with a 114 ps edge into a BUFx2 hold buffer. The scan inputs are left out
+  of the budget tables, so the outer's view still times that pin from an
+  ideal edge.
+- A view written at the 200 ps edge limit is the worst case for setup but
+  the best one for hold: the slow view's hold arc at ``xb_sram[0]`` read
+  130.7 ps, where the same arc written at the fastest edge that the top gave
+  the group at SS (48.8 ps) reads 158.1 ps. The hold misses at SS are that
+  difference.
+
+The views were therefore written a second time with their hold arcs from a
+write at the fastest edge of each group at the corner (``flow/write_views.tcl``
+merges the two writes, which differ only in their numbers), and the top's
+ECO stage was run again on them. Its first pass read::
+
+    [INFO FLW-0963] Before the ECO: 24 slew violations at slow, worst 414.8 ps at scan_out[5]; hold at fast -46.10 ps, at slow -48.11 ps (373 endpoints under); setup at slow -14.95 ps.
+    [INFO FLW-0976] Routed clock balance: top registers -1.0 ps by 1 branch and gate chains; slices -109.9 ps from the top's mean, -4 stages; axi_clk 92.8 ps behind clk, +4 stages.
+    [INFO RSZ-0046] Found 632 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1267 hold buffers.
+    global_route -end_incremental
+
+C5's first pass found 404 endpoints and put in 594 hold buffers, and its
+incremental global route took 77 s. On T17 the incremental route had not
+ended after more than an hour, so the ECO stage, and with it T17's sign-off
+and own checks, did not finish. A copy of the stage on the first views
+(T17b, hold arcs at the 200 ps edge) read the same figures before the ECO
+and found the same 632 endpoints and 1,267 buffers, so the hold buffers do
+not come from the hold arcs of the merged views. What changed is the top,
+whose lanes into the partitions now meet setup flat with 57 ps to spare
+where C5's missed by 36 ps. The slices' input hold cells were sized for data
+that reaches them no earlier than their mean clock, and the likely cause is
+that faster lanes leave the rest of the hold delay to the top. The split of
+the 632 endpoints by path was not read. T17b was stopped.
+
+What this leaves for the next build:
+
+- The hold margin of the boundary inputs has to sit where it costs least.
+  Either the slices' own hold repair is given the fastest edges and the
+  real minimum arrivals of the budget tables, so that the views' hold arcs
+  are met without the top's buffers, or the port registers move earlier on
+  the slices' tree (the plan's "Port budgets").
+- The scan inputs go into the budget tables like the data inputs.
+- A hold arc written at one edge for a whole port group is pessimistic for
+  most of its pins; the tables can give an edge per port, the fastest over
+  the four instances.
+- The top's ECO stage needs its incremental route to end with a thousand
+  more hold buffers, or fewer of them.
+
+Nothing of T17 is signed off, and the figures of the README stay release
+1.0's.

@@ -606,6 +606,39 @@ at FF.
      - 0 (router)
      - 7 added, 7 Vt swaps (0.036%)
      - SLVT 0.54%
+   * - T17a
+     - ``fec_top``
+     - C5's partitions with views at the 200 ps edge limit; the top's tree hung from the slice root
+     - stopped in global routing: lined up at SS, the top's registers stood 45 ps after the slices' at FF (C5: 4 ps)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - T17
+     - ``fec_top``
+     - C5's partitions with views at the 200 ps edge limit (hold arcs at the fastest edges for the ECO stage); the top from synthesis; both-corner boundary step
+     - routed; ECO stage not finished (first pass: 1,267 hold buffers, incremental global route not ended after an hour); flat before the ECO: setup through partition pins +57.1, view minus flat at most +16.2
+     - -14.95 through the views before the ECO; flat -73.1 (``scan_in[4]`` into ``u_outer``)
+     - flat -73.1 (1 endpoint)
+     - -46.10 (FF), -48.11 (SS) through the views before the ECO; flat -27.6 (SS, 34 endpoints)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+   * - T17b
+     - ``fec_top``
+     - T17's ECO stage on a copy, with the first views (hold arcs at 200 ps)
+     - stopped: the same 632 hold endpoints and 1,267 buffers as T17
+     - as T17
+     - as T17
+     - as T17
+     - as T17
+     - not read
+     - not read
+     - not read
 
 Records
 -------
@@ -655,3 +688,7 @@ Records
   run of 1.0: every level's verdicts in both revisions, the top's ECO stage
   (the boundary step sized one leaf buffer and moved none), the OTU3e2
   round on the top (E6), the own checks, and the ``--release`` runs.
+- ``eleventh_routing.rst``: the ``--release`` runs of the top on C5, the
+  boundary figures of release 1.0 and the check of the views against flat
+  timing, the FF skew pair, the shared trunk (T17a), and the top on views
+  with the top's edges (T17, T17b).

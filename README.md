@@ -25,11 +25,12 @@ rebuilt every level from the RTL to GDS in both revisions and gave
 `SIGNOFF PASS` for all six configurations: `fec_slice`, `fec_outer` and
 `fec_top` at 929.8 ps (1.0755 GHz), and `fec_slice_eco`, `fec_outer_eco`
 and `fec_top_eco` at 897.1 ps (1.1146 GHz) after the OTU3e2 round. Each
-configuration was then run again with `--release` on that build: the four
-partition configurations end `SIGNOFF PASS`, and the two top runs had not
-ended when the record was written, so their release verdicts are not
-claimed ([runs/tenth_routing.rst](runs/tenth_routing.rst)). The commits after `d8af97b` change records, this README and the
-pending rows only.
+configuration was then run again with `--release` on that build, each to
+its end, and all six end `SIGNOFF PASS`
+([runs/tenth_routing.rst](runs/tenth_routing.rst),
+[runs/eleventh_routing.rst](runs/eleventh_routing.rst)). `d8af97b` stays
+buildable as it is; the commits after it work towards release 1.1
+(below).
 
 What is signed off: every check of the `signoff` command on every level
 and revision, at the periods above. What is open: two of the project's own
@@ -136,6 +137,42 @@ across partition boundaries fail on the top as the table gives, and stand
 in `signoff/pending`. Each item is described in
 [runs/tenth_routing.rst](runs/tenth_routing.rst).
 
+## Release history
+
+| release | commit | build | sign-off | left open |
+|---|---|---|---|---|
+| 1.0 | `d8af97b` (flow of `87cec15`, RTL of `f3f1a28`) | clean build C5, 4 h 45 min | `SIGNOFF PASS` for all six configurations, plain and with `--release`; `fec_top` +27.2 ps setup at SS, +5.5 ps hold at FF, 149.39 mW; `fec_top_eco` +10.5 ps, +1.1 ps, 153.55 mW | flat setup -36.1 ps (-49.2 ps at 897.1 ps); skew across a boundary -55.6 ps at FF (and +46.2 ps at SS at 897.1 ps); the views read boundary setup up to 73.7 ps and hold up to 13.3 ps better than flat timing |
+| 1.1 | not declared | | | see below |
+
+## Towards release 1.1
+
+The commits after release 1.0 change how the partitions' views are written
+and checked, and how the top lines up its boundary registers:
+
+- `make view-gap` compares, for every partition pin of the top, setup at SS
+  and hold at FF through the views with flat timing. It fails on release
+  1.0 (1,183 pins over the 25 ps setup tolerance, worst 73.7 ps).
+- The views are written at a 200 ps edge on every data input for their
+  setup arcs and at the fastest edge that the top gave each port group for
+  their hold arcs, with the 200 ps limit on each pin and no driving cell.
+  The figures come from `flow/boundary_budget.tcl` on C5, and
+  `tools/port_budget.py` writes them into `constraints/LEVEL.budget.tcl`.
+- The partitions' port latencies are written at SS and FF, and the top's
+  boundary step judges both corners and delays early registers.
+
+The development build T17 (the commit that records it, C5's partitions
+kept, the top rebuilt on the new views) shows the effect on the mask paths:
+before its ECO stage the worst flat setup through a partition pin is
++57.1 ps, against -36.1 ps on release 1.0, and the views read setup within
+16.2 ps of flat. It also showed what the method still leaves: a scan
+input timed from an ideal edge, hold arcs written at the edge limit, which
+is the best case for hold (now written at the fastest edges), and hold
+margin at the boundary inputs that the faster lanes leave to the top. Its
+ECO stage put 1,267 hold buffers in (C5: 594) and its incremental global
+route did not end, so T17 is not signed off
+([runs/eleventh_routing.rst](runs/eleventh_routing.rst)). Release 1.1 is
+not declared, and the figures in the table above are release 1.0's.
+
 ## Layout of the repository
 
 | folder | content |
@@ -175,8 +212,11 @@ bench, and OpenSTA (`sta`) the flat timing of the hierarchy.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level and revision in `build/handoff/`, with a manifest; fails while any view is missing |
 | `make cell-count` | cells, flops and area per unit of a level's netlist |
 | `make signoff` | `signoff run` on each level and revision in order, then the project's own checks below; `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
-| `make own-checks` | flat timing of the hierarchy in `sta`, skew across levels, floorplan targets |
-| `make own-checks-eco1` | flat timing and skew across levels of the OTU3e2 revision at its periods |
+| `make own-checks` | flat timing of the hierarchy in `sta`, skew across levels, floorplan targets, and the partitions' views against flat timing |
+| `make own-checks-eco1` | flat timing, skew across levels and the views against flat timing for the OTU3e2 revision at its periods |
+| `make view-gap` | setup at SS and hold at FF through every partition pin of the top, through the views and flat (`flow/view_timing.tcl`, `flow/boundary_budget.tcl`, `tools/view_gap.py`); fails where a view reads better than flat by more than 25 ps in setup or 15 ps in hold |
+| `make port-cells` | buffers and hold cells behind each input port group of the partitions |
+| `tools/port_budget.py` | writes a partition's budget table (`constraints/LEVEL.budget.tcl`: measured input delays, the 200 ps edge limit and the fastest edges, which the views are written at) from the boundary figures of a flat run |
 | `make xcheck` | the four-state simulation in Icarus |
 | `make scan-sim` | the scan shift and capture simulation through every chain |
 | `make scan-sim-eco1` | the same simulation on the OTU3e2 revision's final netlists |
