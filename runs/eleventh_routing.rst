@@ -224,6 +224,27 @@ that reaches them no earlier than their mean clock, and the likely cause is
 that faster lanes leave the rest of the hold delay to the top. The split of
 the 632 endpoints by path was not read. T17b was stopped.
 
+The stage was then run on a copy with ``ECO_FRESH_ROUTE = 1`` (T17c), which
+routes every net again from scratch, as on T9. Its global route ended, but
+left 2,115 gcells over capacity::
+
+    [WARNING FLW-1045] 2115 gcells left over capacity after the ECO's final route, listed in congestion_eco_final.rpt.
+
+1,691 of them lie between y = 200 and 220 um and 1,586 between x = 350 and
+400 um, at the north edge of ``u_slice3`` where its mask and write-data pins
+stand, on nets such as ``u_crossbar.xb_mask[53]``: the hold buffers went in
+beside the pins that they serve, where T16e5a's pin repeaters had already
+failed to route (171 violations at the slices' north edge). The detailed
+route cleared them (11,034 violations in the first iteration, 0 at the
+end), but the detours cost the timing, and the stage refused its result::
+
+    [INFO FLW-0963] After the ECO: 39 slew violations at slow, worst 567.8 ps at scan_out[5]; hold at fast -71.08 ps, at slow -30.60 ps (39 endpoints under); setup at slow -192.88 ps.
+    [ERROR FLW-0968] ECO left slew violations at slow up from 24 to 39, hold at fast -71.08 ps against -46.10 ps before, setup at slow 177.93 ps worse, hold at slow -30.60 ps; 5_4_eco.odb is not taken further.
+
+So T17 has no ECO result, no sign-off and no own checks after its ECO
+stage. The hold delay that the faster lanes need cannot go in at the
+slices' pins.
+
 What this leaves for the next build:
 
 - The hold margin of the boundary inputs has to sit where it costs least.
@@ -235,8 +256,8 @@ What this leaves for the next build:
 - A hold arc written at one edge for a whole port group is pessimistic for
   most of its pins; the tables can give an edge per port, the fastest over
   the four instances.
-- The top's ECO stage needs its incremental route to end with a thousand
-  more hold buffers, or fewer of them.
+- The top cannot take that hold delay at the slices' pins (T17, T17c), so
+  the slices must carry it, or the top must put it further up each lane.
 
 Nothing of T17 is signed off, and the figures of the README stay release
 1.0's.

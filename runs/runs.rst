@@ -639,6 +639,17 @@ at FF.
      - not read
      - not read
      - not read
+   * - T17c
+     - ``fec_top``
+     - T17's ECO stage on a copy with ``ECO_FRESH_ROUTE = 1``
+     - refused by the stage (FLW-0968): 2,115 gcells over capacity at ``u_slice3``'s north edge after the fresh global route, 0 violations after detailed routing, but setup at slow -192.88 (from -14.95), hold at FF -71.08, 39 slew misses
+     - -192.88 through the views
+     - not read
+     - -71.08 (FF), -30.60 (SS) through the views
+     - 2,115 gcells (global route)
+     - 0 (router)
+     - 1,501 added, 53 resized
+     - not read
 
 Records
 -------
@@ -691,4 +702,4 @@ Records
 - ``eleventh_routing.rst``: the ``--release`` runs of the top on C5, the
   boundary figures of release 1.0 and the check of the views against flat
   timing, the FF skew pair, the shared trunk (T17a), and the top on views
-  with the top's edges (T17, T17b).
+  with the top's edges (T17, T17b, T17c).

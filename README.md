@@ -169,9 +169,15 @@ input timed from an ideal edge, hold arcs written at the edge limit, which
 is the best case for hold (now written at the fastest edges), and hold
 margin at the boundary inputs that the faster lanes leave to the top. Its
 ECO stage put 1,267 hold buffers in (C5: 594) and its incremental global
-route did not end, so T17 is not signed off
+route did not end. A fresh route (T17c) left 2,115 gcells over capacity at
+`u_slice3`'s pins and cleared them only with detours that the stage refused,
+so T17 is not signed off
 ([runs/eleventh_routing.rst](runs/eleventh_routing.rst)). Release 1.1 is
 not declared, and the figures in the table above are release 1.0's.
+
+A `make signoff` of the commits after `d8af97b` follows T17's flow, whose
+top did not get through its ECO stage, and has not been run from a clean
+checkout. Release 1.0 is built from `d8af97b`.
 
 ## Layout of the repository
 
