@@ -241,9 +241,18 @@ end), but the detours cost the timing, and the stage refused its result::
     [INFO FLW-0963] After the ECO: 39 slew violations at slow, worst 567.8 ps at scan_out[5]; hold at fast -71.08 ps, at slow -30.60 ps (39 endpoints under); setup at slow -192.88 ps.
     [ERROR FLW-0968] ECO left slew violations at slow up from 24 to 39, hold at fast -71.08 ps against -46.10 ps before, setup at slow 177.93 ps worse, hold at slow -30.60 ps; 5_4_eco.odb is not taken further.
 
+A last copy (T17d) freed the HB delay cells for the first pass's hold
+repair only (a script copy outside the repository, with ``unset_dont_use``
+on HB1 to HB4 around ``repair_timing -hold``). The same 632 endpoints then
+took 74 cells in place of 1,267, and hold at FF was met with the 10 ps
+margin through the views. Its incremental global route had still not ended
+after 11 minutes when it was left running, so the route's stall on T17 does
+not come from the number of hold cells alone. Its outcome is not recorded.
+
 So T17 has no ECO result, no sign-off and no own checks after its ECO
 stage. The hold delay that the faster lanes need cannot go in at the
-slices' pins.
+slices' pins as 1,267 buffers, and the incremental route of T17's ECO stage
+needs its own trace.
 
 What this leaves for the next build:
 
@@ -256,8 +265,12 @@ What this leaves for the next build:
 - A hold arc written at one edge for a whole port group is pessimistic for
   most of its pins; the tables can give an edge per port, the fastest over
   the four instances.
-- The top cannot take that hold delay at the slices' pins (T17, T17c), so
-  the slices must carry it, or the top must put it further up each lane.
+- The top cannot take that hold delay at the slices' pins as buffers (T17,
+  T17c). Delay cells met the same hold figure with 74 cells in place of
+  1,267 (T17d, not routed); otherwise the slices carry it, or the top puts
+  it further up each lane.
+- The incremental global route of the top's ECO stage stalled on T17 with
+  74 hold cells as with 1,267; its cause was not traced.
 
 Nothing of T17 is signed off, and the figures of the README stay release
 1.0's.

@@ -650,6 +650,17 @@ at FF.
      - 0 (router)
      - 1,501 added, 53 resized
      - not read
+   * - T17d
+     - ``fec_top``
+     - T17's first ECO pass on a copy, HB delay cells freed for its hold repair
+     - left running: 74 hold cells for the 632 endpoints, hold at FF met with 10 ps through the views; incremental global route not ended after 11 minutes
+     - not read
+     - not read
+     - +10.0 (repair's own figure)
+     - not read
+     - not read
+     - 74 hold cells
+     - not read
 
 Records
 -------
@@ -702,4 +713,4 @@ Records
 - ``eleventh_routing.rst``: the ``--release`` runs of the top on C5, the
   boundary figures of release 1.0 and the check of the views against flat
   timing, the FF skew pair, the shared trunk (T17a), and the top on views
-  with the top's edges (T17, T17b, T17c).
+  with the top's edges (T17, T17b, T17c, T17d).

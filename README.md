@@ -171,7 +171,9 @@ margin at the boundary inputs that the faster lanes leave to the top. Its
 ECO stage put 1,267 hold buffers in (C5: 594) and its incremental global
 route did not end. A fresh route (T17c) left 2,115 gcells over capacity at
 `u_slice3`'s pins and cleared them only with detours that the stage refused,
-so T17 is not signed off
+so T17 is not signed off. With the HB delay cells freed for that hold
+repair the same endpoints took 74 cells (T17d), but its incremental route
+had not ended either
 ([runs/eleventh_routing.rst](runs/eleventh_routing.rst)). Release 1.1 is
 not declared, and the figures in the table above are release 1.0's.
 
