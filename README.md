@@ -160,8 +160,9 @@ and checked, and how the top lines up its boundary registers:
 - The partitions' port latencies are written at SS and FF, and the top's
   boundary step judges both corners and delays early registers.
 
-The development build T17 (the commit that records it, C5's partitions
-kept, the top rebuilt on the new views) shows the effect on the mask paths:
+The development build T17 (C5's partitions kept, the top rebuilt from
+synthesis with the flow of `2a3013c`, and its ECO stage run on the views of
+`43ee0a6`) shows the effect on the mask paths:
 before its ECO stage the worst flat setup through a partition pin is
 +57.1 ps, against -36.1 ps on release 1.0, and the views read setup within
 16.2 ps of flat. It also showed what the method still leaves: a scan
@@ -175,7 +176,7 @@ so T17 is not signed off. With the HB delay cells freed for that hold
 repair the same endpoints took 74 cells (T17d), but its incremental route
 had not ended either
 ([runs/eleventh_routing.rst](runs/eleventh_routing.rst)). Release 1.1 is
-not declared, and the figures in the table above are release 1.0's.
+not declared, and the figures of the targets table are release 1.0's.
 
 A `make signoff` of the commits after `d8af97b` follows T17's flow, whose
 top did not get through its ECO stage, and has not been run from a clean
