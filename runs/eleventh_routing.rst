@@ -150,6 +150,8 @@ step put back as it was.
 Views with the top's edges (T17)
 --------------------------------
 
+T17 was built with the flow of ``2a3013c``; its ECO stage and T17c and
+T17d ran on the views of ``43ee0a6``, and T17b on those of ``2a3013c``.
 T17 keeps C5's partitions, routed and signed off as before (``fec_slice``
 +16.6 ps setup, +5.0 ps hold, ``fec_outer`` +98.5 ps and +3.5 ps, and both
 OTU3e2 revisions passing again on the kept databases), writes their views
