@@ -139,8 +139,11 @@ at most 13,056 cycles after its last input word.
 Registers
 ---------
 
-Byte addresses, 32-bit registers. Reads of other addresses return 0 and writes
-to them or to read-only registers are ignored, both with OKAY.
+Byte addresses, 32-bit registers. Addresses are decoded in full, so an
+unaligned address is another address. Reads of other addresses return 0.
+Writes to other addresses, to read-only registers or to the counters are
+ignored, with OKAY, also during the line reset. Bits that the table does not
+name read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +162,7 @@ to them or to read-only registers are ignored, both with OKAY.
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - bit 0 ``DEC_FAIL``: an outer codeword failed in O3
+     - bit 0 ``DEC_FAIL``, set by each outer codeword that fails in O3
    * - 0x08
      - ``IRQ_ENABLE``
      - RW
@@ -188,21 +191,26 @@ RC counters are cleared by their read and stop at 2^32 − 1. ``IRQ_STATUS`` and
 AXI4-Lite protocol
 ------------------
 
-- Write: ``s_axi_awready`` and ``s_axi_wready`` rise together for one cycle
-  once both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write
-  response is waiting. ``s_axi_bvalid`` follows in the next cycle and holds
-  until ``s_axi_bready``.
+- Write: ``s_axi_awready`` and ``s_axi_wready`` are high together for one
+  cycle, in the cycle after one in which both ``s_axi_awvalid`` and
+  ``s_axi_wvalid`` are high, the readies are low and no write response is
+  waiting. ``s_axi_bvalid`` follows in the next cycle and holds until
+  ``s_axi_bready``.
 - Read: ``s_axi_arready`` is high in every cycle in which no read response is
   waiting and the AXI reset is not active. ``s_axi_rvalid`` follows the
   address in the next cycle and holds, with its data, until ``s_axi_rready``.
 - Reads and writes are independent, and both may complete in one cycle. A read
-  of ``IRQ_STATUS`` in the cycle of a write to it returns the value from before
-  the write.
+  of ``IRQ_STATUS`` or ``IRQ_ENABLE`` in the cycle of a write to it returns the
+  value from before the write.
 - A ``DEC_FAIL`` event in the cycle of its write-1-to-clear leaves the bit set.
 - A counter read in the cycle of an increment loses nothing and counts nothing
   twice: each flip is returned by exactly one read, the one that follows it or
   a later one. Increments from the four slices and ``fec_outer`` in one cycle
-  all count.
+  all count. A counter read clears its counter when its address is taken, so
+  its count is lost if ``axi_rst_n`` drops the response.
+- A pass's flips, and an O3 failure's count and ``DEC_FAIL``, reach the
+  registers after the start of the pass's slot and before the end of the slot
+  that follows it.
 
 Resets
 ------
@@ -225,18 +233,23 @@ Resets
   ``axi_clk`` edge, which is also the ``clk`` edge that ends a line cycle). At
   the first edge that samples ``rst_n`` low it returns the count from before
   that edge with OKAY. At every later edge up to the one that ends cycle 15 it
-  completes with SLVERR (``rresp`` = 2), returns 0 and clears nothing. From the
-  edge that ends cycle 16 it is answered as usual. Other registers always
-  answer as usual, and ``DEC_FAIL`` events of discarded frames are never
-  raised.
+  completes with SLVERR (``rresp`` = 2), returns 0 and clears nothing. If
+  ``rst_n`` falls again before cycle 16, a counter read at that edge also
+  completes with SLVERR. From the edge that ends cycle 16 it is answered as
+  usual. Other registers always answer as usual.
+- An O3 failure found before the edge that first samples ``rst_n`` low can
+  still set ``DEC_FAIL`` up to the next ``axi_clk`` edge. No later event of a
+  discarded frame is raised.
 
 ``axi_rst_n`` alone:
 
 - From the first ``axi_clk`` edge at which it is sampled low, every ready and
   valid output of the AXI port and ``irq`` are 0, and ``IRQ_STATUS`` and
   ``IRQ_ENABLE`` return to 0. A transaction under way is dropped.
-- Decoding and the counters go on. ``DEC_FAIL`` events during the reset are
-  lost.
+- An address presented at the first edge that samples ``axi_rst_n`` low is not
+  taken and clears nothing.
+- Decoding and the counters go on. ``DEC_FAIL`` events at edges that sample
+  ``axi_rst_n`` low are lost.
 - The ready outputs are registered, so with cycle 0 as the first ``axi_clk``
   cycle in which ``axi_rst_n`` is high, they are still 0 in cycle 0 and the
   port accepts a transfer from cycle 1. A valid raised in cycle 0 is taken in

@@ -167,8 +167,7 @@ Counters and interrupt
   flips and a later pass flips back counts once in each direction.
 - An outer codeword that fails in O3 counts one uncorrectable codeword. Inner
   failures are not counted, since O3 may still correct the payload.
-- A frame with at least one uncorrectable codeword sets the decoder-failure
-  interrupt.
+- Each outer codeword that fails in O3 sets the decoder-failure interrupt.
 
 Schedule
 --------

@@ -124,7 +124,7 @@ change needs a reason from a report, a review or a failing test.
 | power on the workload, SRAMs at 1.5 mW or more | reported | `fec_outer` 5.41 mW; `fec_slice` 32.91 mW, of which 22.83 mW SRAM; `fec_top` 149.39 mW over all levels, 12.33 mW of it in the top's own cells; OTU3e2: `fec_top` 153.55 mW | C5 |
 | mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 (`fec_outer` run), 29 of 30 and 19 of 20 (`fec_slice` run), 27 of 30 and 19 of 20 (`fec_top` run) | C5 |
 | coverage | 90% of lines and branches | 99.93% of lines, 98.79% of branches (`fec_top` run) | C5 |
-| CI time | 180 minutes at most | 16 minutes on a loaded 15-core machine (sign-off runs beside it), empty HOME, clean clone | CI of `1b68376` |
+| CI time | 20 minutes | 16 minutes on a loaded 15-core machine (sign-off runs beside it), empty HOME, clean clone | CI of `1b68376` |
 
 The project's own checks in C5, run by its `make signoff`: the scan shift
 and capture simulation passes on the routed netlists of every level in both
