@@ -1360,7 +1360,8 @@ module fec_top_tb;
   // the release, and rx_sof in each cycle from 1 to 16. A frame taken in the stretch would only show
   // once complete and decoded, so the sofs of cycles 1 to 15 share one release: a frame that starts
   // at any of them is completed by the words that follow without a sof, and its inner pass would
-  // reach the counters.
+  // reach the counters. Then a frame that starts in cycle 16, with and without an outer pass cut
+  // short by the reset before it.
   task automatic run_reset_release();
     int workload;
     int frames;
@@ -1372,7 +1373,7 @@ module fec_top_tb;
     if (workload < 0)
       return;
     counters = '{CORR_ONES, CORR_ZEROS, UNCORR_CW};
-    watchdog_limit = cycle + 18 * 40 + 6 * SLOT_CYCLES + 2 * FRAME_WORDS + TX_BOUND + 8000;
+    watchdog_limit = cycle + 18 * 40 + 12 * SLOT_CYCLES + 3 * FRAME_WORDS + 2 * TX_BOUND + 8000;
     reset_both();
     reg_write(IRQ_ENABLE, 32'd1, 4'h1);
 
@@ -1441,6 +1442,31 @@ module fec_top_tb;
     check_counters();
     if (frames_out != base + 1)
       fail($sformatf("%0d frames left after a frame that started in cycle 16, not 1", frames_out - base));
+
+    // LINE RESET IN AN OUTER PASS
+    // A frame that starts in cycle 16 (cycle 0 of slot 0) fills SRAM 0 in slots 0 to 2 and starts at
+    // the boundary after slot 3, so its O1 pass reads SRAM 0 in cycles 76 to 1067 of slot 5. The
+    // reset comes in the middle of those reads, and the next frame, a different one, starts in cycle
+    // 16 and is written to SRAM 0. A read that ran on after the reset would give its row address to
+    // the input writes that meet it, and the frame would be decoded from wrong rows.
+    rst_n = 1'b0;
+    line_step();
+    rst_n = 1'b1;
+    line_release = cycle;
+    rx_idle_until(line_release + RESET_CYCLES);
+    send_frame(workload);
+    rx_idle_until(line_release + RESET_CYCLES + 5 * SLOT_CYCLES + 546);
+    rst_n = 1'b0;
+    line_step();
+    rst_n = 1'b1;
+    line_release = cycle;
+    base = frames_out;
+    rx_idle_until(line_release + RESET_CYCLES);
+    send_frame(workload + 1);
+    drain();
+    check_counters();
+    if (frames_out != base + 1)
+      fail($sformatf("%0d frames left after the reset in an outer pass, not 1", frames_out - base));
   endtask
 
   task automatic run_irq();
