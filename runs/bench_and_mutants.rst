@@ -92,6 +92,45 @@ anything that the specification makes observable:
   counter is read only through its end value and every row resets it, so the
   sequence 2, 1, 0, 3 still ends a row in the fourth cycle.
 
+A fault outside the draw: the outer reader's reset
+---------------------------------------------------
+
+One fault that the mutant check did not draw, ``active <= 1'b0`` removed
+from the ``!live`` branch of ``fec_xb_reader`` (``rtl/fec_xb_reader.sv``
+line 68), passed all twelve runs of commit ``28c2ee3``. With it, an outer
+pass that a line reset cuts short reads on for up to 992 cycles after the
+release, from beat 0 of the same SRAM. No run then wrote a new frame into
+that SRAM soon enough for the two to meet.
+
+The bench of commit ``82424b3`` ends ``run_reset_release`` (part of the
+``resets`` run) with that case: a frame in cycle 16 that reaches O1 on
+SRAM 0, a one-cycle line reset in cycle 547 of slot 5, in the middle of the
+reads (cycles 76 to 1067 of the slot, read off a copy of the RTL with a
+display added), and a different frame in cycle 16. Run by hand in
+Verilator on a copy of the RTL with the fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - ``resets``
+     - ``reset_release``
+   * - assertions off (``--no-assert``); the mutant check simulates the RTL
+       without its assertions
+     - fails from cycle 77,554: ``irq`` high with no failing frame decoded
+     - fails from cycle 37,196: ``irq`` high with no failing frame decoded
+   * - assertions on, with the bench check's Verilator options
+     - fails: the slice router's check that no input write meets a
+       registered access
+     - fails at the same check
+
+The RTL without the fault passes both. ``signoff run signoff/fec_top.toml
+--only lock,design,bench,coverage,mutants`` on ``82424b3`` passed: bench 16
+of 16, coverage 3 of 3, mutants 27 of 30 and 19 of 20 with the same
+survivors as before (16, 19, 21 and 99). Run one after another by hand, the
+twelve runs took 20.0 s together (limit 40 s), ``resets`` the longest at
+4.3 s.
+
 Not checked
 -----------
 
